@@ -14,7 +14,7 @@ Ports
 port           dir    width  clock   function
 =============  =====  =====  ======  ==========================================================
 clk            in     1      .       core clock
-rst_n          in     1      .       core reset, active low, asynchronous assertion
+rst_n          in     1      .       core reset, active low, synchronized to ``clk`` at both edges
 hclk           in     1      .       fabric clock
 hresetn        in     1      .       fabric reset, active low, asynchronous assertion
 fr_valid       in     1      clk     frame beat valid
@@ -23,12 +23,14 @@ fr_first       in     1      clk     first beat of a burst
 fr_last        in     1      clk     last beat of a burst
 fr_chan        in     3      clk     channel, read on the first beat
 fr_pn          in     2      clk     PN mode, read on the first beat (0 PN420, 1 PN595, 2 PN945)
+fr_seq         in     4      clk     burst sequence number, read on the first beat
 fr_i0, fr_q0   in     12     clk     even sample of the beat
 fr_i1, fr_q1   in     12     clk     odd sample of the beat
 cir_valid      in     1      clk     CIR tap valid
 cir_ready      out    1      clk     tap taken when valid and ready are both high
 cir_first      in     1      clk     first tap
 cir_last       in     1      clk     last tap
+cir_seq        in     4      clk     sequence number of the CIR's burst, read on the first tap
 cir_i, cir_q   in     12     clk     tap value, 1.0 is 1024
 sym_valid      out    1      clk     symbol valid, one a cycle for 3,780 cycles, no backpressure
 sym_first      out    1      clk     first symbol of a frame
@@ -56,8 +58,10 @@ Frame stream
 
 A burst is ceil((3780 + L) / 2) beats: 2,100 for PN420, 2,188 for PN595 and 2,363 for PN945.
 Each beat carries samples 2i (slot 0) and 2i + 1 (slot 1). For odd L the last beat's slot 1 is
-unused. ``fr_first`` marks the first beat, which also carries ``fr_chan`` and ``fr_pn``, and
-``fr_last`` the last one. A burst should arrive without gaps, but ``fr_valid`` may drop inside
+unused. ``fr_first`` marks the first beat, which also carries ``fr_chan``, ``fr_pn`` and
+``fr_seq``, and ``fr_last`` the last one. The synchronizer numbers its bursts modulo 16 in the
+order it sends them, whatever their channel, and the correlator gives each CIR the number of
+the burst that it was estimated from. A burst should arrive without gaps, but ``fr_valid`` may drop inside
 it.
 
 ``fr_ready`` is high while the block waits for a burst (enabled, out of reset and free), and
@@ -82,16 +86,35 @@ CIR stream
 ==========
 
 The CIR carries exactly L taps, tap 0 with ``cir_first`` and tap L - 1 with ``cir_last``.
-``cir_ready`` rises at the frame's first beat and stays high until ``cir_last`` is taken. Taps
-are stored from the first beat of the frame up to cycle 13,890, so that the tap count is final
-when step 2 starts at cycle 13,892.
-Taps offered before a frame's first beat wait, since ``cir_ready`` is low then.
+Taps are stored from the first beat of the frame up to cycle 13,890, so that the tap count is
+final when step 2 starts at cycle 13,892.
+
+A CIR is matched to its frame by sequence number, because a core reset or a dropped burst can
+leave a CIR in the stream whose frame never ran. From the frame's first beat until its own
+CIR begins, the front end looks at the tap offered with ``cir_first`` while holding
+``cir_ready`` low, and compares d = (``cir_seq`` - ``fr_seq``) mod 16:
+
+======  =================================================================================
+d       action
+======  =================================================================================
+0       the frame's own CIR: ``cir_ready`` rises and the taps are taken up to ``cir_last``
+8..15   an older CIR: it is taken and dropped up to its ``cir_last``, and the next one is
+        compared in turn. Nothing is counted.
+1..7    a CIR of a later frame: it waits with ``cir_ready`` low until that frame's first beat
+======  =================================================================================
+
+The decision is registered, so ``cir_ready`` rises one or two cycles after the tap is offered,
+and the offered tap must be held (valid and data) until it is taken. Taps offered without
+``cir_first`` while a first tap is awaited are taken and dropped. Outside the window from a
+frame's first beat to the end of its CIR, taps wait. For the sequence numbers to stay
+unambiguous, the CIR stream must never run more than 7 bursts ahead of the frame stream or 8
+behind it.
 
 A short CIR has its missing taps taken as zero. A long CIR has its extra taps dropped up to
-``cir_last``. A CIR that is not complete by cycle 13,890 has its remaining taps dropped and
-counted as zero, and ``cir_ready`` stays high until its ``cir_last`` to drain it. Each of these
-sets CIR_LENGTH (late: CIR_LATE as well), counts an error for the channel and clears its
-padding. A CIR without ``cir_first`` on its first tap is taken from the tap that has it.
+``cir_last``. A frame whose CIR is not complete by cycle 13,890 (none arrived, or it is still
+arriving) has its remaining taps counted as zero, and a CIR that has begun is drained up to
+its ``cir_last`` with ``cir_ready`` high. Each of these sets CIR_LENGTH (late: CIR_LATE as
+well), counts an error for the channel and clears its padding.
 
 Symbol stream
 =============
@@ -139,13 +162,23 @@ Where requests meet
 - Back-to-back frames: the next burst waits on ``fr_ready`` and is never refused otherwise.
 - A CIR for the next frame offered while the current frame's CIR drains: it waits for the
   next frame's first beat, since ``cir_ready`` drops after ``cir_last``.
+- A CIR whose frame was aborted by a core reset, offered after the reset: its sequence number
+  is older than the next frame's, so it is dropped rather than taken for that frame.
 
 Resets
 ======
 
 A core reset (``rst_n`` low) aborts the frame in flight and clears the contexts, the registers
-and ENABLE. ``fr_ready``, ``cir_ready`` and ``sym_valid`` are gated by the asynchronously
-asserted reset, so no beat is taken and no symbol given from the moment reset is asserted.
+and ENABLE. ``rst_n`` passes a two-flop synchronizer and one more register, so the core enters
+reset at the third rising edge of ``clk`` after ``rst_n`` falls, or at the fourth when the
+synchronizer's first flop misses the fall. From that edge ``fr_ready``, ``cir_ready`` and
+``sym_valid`` are low, and the logic behind them is cleared at the next edge. A beat or tap
+taken at that edge or before it belongs to the aborted frame. The three outputs change only on
+``clk`` edges, so the neighbouring blocks can time them like any other output. The reset ends
+the same way, three or four edges after ``rst_n`` rises. ``rst_n`` must stay low for at least
+five ``clk`` cycles with the clock running, and at power-up the outputs are defined from the
+fourth edge of the reset.
+
 After the reset ends, the streams stay stalled until ENABLE is set, and the front end then
 drops beats and taps up to the next ``fr_first`` and ``cir_first``. AHB transfers during a core
 reset get an ERROR response.

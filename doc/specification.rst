@@ -198,10 +198,14 @@ signs kept, which is the nearest valid point.
 Padding
 =======
 
-The padding of each PN mode is a BPSK sequence of L chips, sent on the I rail only with
-amplitude 2^9 at the 12-bit input (2^13 inside). The DTMB standard (GB 20600-2006, section on
-the frame header) was not at hand, so the sequences are defined here and the model generates
-the received padding from the same definition. Each is an m-sequence from a Fibonacci linear
+The padding of each PN mode is a sequence of L chips c = +1 or -1. DTMB sends the PN420 and
+PN945 headers at twice the body's mean power and the PN595 header at the body's power. The
+chips of PN420 and PN945 are therefore sent on both rails as ``c (1 + j) 2^9`` at the 12-bit
+input, and those of PN595 on the I rail only as ``c 2^9``, against the body's mean power of
+2^18 (see the slicer). Inside, where the input is widened by 2^4, that is 2^13 a rail. The DTMB
+standard (GB 20600-2006, section on the frame header) was not at hand, so the sequences and
+their mapping are defined here, and the model generates the received padding from the same
+definition. Each is an m-sequence from a Fibonacci linear
 feedback shift register, with chip +1 for a 0 bit and -1 for a 1 bit:
 
 =======  ====  =========================  ===============  =======================
@@ -217,9 +221,11 @@ bits k + j over every lower term x^j of the polynomial, x^0 included. For PN420 
 ``b[k + 8] = b[k + 6] ^ b[k + 5] ^ b[k + 4] ^ b[k]``, so the chips begin (from i = 82) with eight
 chips of -1.
 
-The padding rebuild forms, for every m below L, ``q[m] = rs(sum over n < L of pn[(m - n) mod
-L] h'[n], 1, 18)`` for I and Q separately, where pn is +1 or -1. The shift of 1 follows from
-the chip amplitude 2^13 and the tap scale 2^14.
+The padding rebuild forms, for every m below L, the sums ``Sr[m]`` and ``Si[m]`` of
+``c[(m - n) mod L] h'[n]`` over n < L, for the I and Q parts of h', with c = +1 or -1. For
+PN595 ``q[m] = rs(Sr[m], 1, 18) + j rs(Si[m], 1, 18)``. For PN420 and PN945 the chip (1 + j)
+turns this into ``q[m] = rs(Sr[m] - Si[m], 1, 18) + j rs(Sr[m] + Si[m], 1, 18)``. The shift of 1
+follows from the chip amplitude 2^13 and the tap scale 2^14.
 
 Front end
 =========
