@@ -270,6 +270,10 @@ def pn_bits(pn_mode):
     return np.array(bits, dtype=np.int64)
 
 
+# PN420 and PN945 chips are sent as c (1 + j), twice the body's power; PN595 chips as c on I.
+PN_BOTH_RAILS = {0: True, 1: False, 2: True}
+
+
 def pn_chips(pn_mode):
     _, _, offset, period = PN_REGISTERS[pn_mode]
     length = PN_LENGTHS[pn_mode]
@@ -284,7 +288,11 @@ def padding_rebuild(h_re, h_im, pn_mode):
     circulant = chips[(index.reshape(-1, 1) - index.reshape(1, -1)) % length]
     h_re = np.asarray(h_re, dtype=np.int64)[:length]
     h_im = np.asarray(h_im, dtype=np.int64)[:length]
-    return rs(circulant @ h_re, 1, 18), rs(circulant @ h_im, 1, 18)
+    sum_re = circulant @ h_re
+    sum_im = circulant @ h_im
+    if PN_BOTH_RAILS[pn_mode]:
+        return rs(sum_re - sum_im, 1, 18), rs(sum_re + sum_im, 1, 18)
+    return rs(sum_re, 1, 18), rs(sum_im, 1, 18)
 
 
 # Front end

@@ -72,7 +72,8 @@ class Link:
         air = []
         sent = []
         for index, (pn_mode, qam, gain) in enumerate(frames):
-            chips = fm.pn_chips(pn_mode) * CHIP_AMPLITUDE
+            rails = (1 + 1j) if fm.PN_BOTH_RAILS[pn_mode] else 1
+            chips = fm.pn_chips(pn_mode) * CHIP_AMPLITUDE * rails
             symbols = qam_symbols(self.rng, qam, fm.POINTS)
             sent.append(symbols)
             if index == 0:

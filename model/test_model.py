@@ -116,8 +116,14 @@ def test_padding(tally):
     tally.check("PN420 cyclic extension", np.array_equal(chips[:82], chips[255:337]))
     impulse = np.zeros(420, dtype=np.int64)
     impulse[0] = 1 << 14
-    q_re, _ = fm.padding_rebuild(impulse, impulse * 0, 0)
-    tally.check("padding of a unit tap", np.array_equal(q_re, chips * (1 << 13)))
+    q_re, q_im = fm.padding_rebuild(impulse, impulse * 0, 0)
+    tally.check("PN420 padding of a unit tap, both rails",
+                np.array_equal(q_re, chips * (1 << 13)) and np.array_equal(q_im, chips * (1 << 13)))
+    impulse = np.zeros(595, dtype=np.int64)
+    impulse[0] = 1 << 14
+    q_re, q_im = fm.padding_rebuild(impulse, impulse * 0, 1)
+    tally.check("PN595 padding of a unit tap, I rail only",
+                np.array_equal(q_re, fm.pn_chips(1) * (1 << 13)) and not q_im.any())
 
 
 def main():
