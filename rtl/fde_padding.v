@@ -1,11 +1,12 @@
 `include "fde_defs.vh"
 
-// Padding rebuild q[m] = rs(sum over n of pn[(m - n) mod L] h'[n], 1, 18) for one channel.
-// Each cycle two taps of h' come from the channel's P region, and 32 accumulators add them with
-// their own two chips from a 33-chip window that slides two chips a step. Accumulator pair p
-// starts each group of 32 outputs p steps after pair 0, so one pair finishes a cycle and goes
-// straight to store B, while a second window serves the pairs still on the last group. B is
-// copied to P once the taps are no longer needed.
+// Padding rebuild for one channel: the sums S[m] of pn[(m - n) mod L] h'[n] over n, mapped to
+// q[m] by the mode's chip rails. Each cycle two taps of h' come from the channel's P region, and
+// 32 accumulators add them with their own two chips from a 33-chip window that slides two chips
+// a step. Accumulator pair p starts each group of 32 outputs p steps after pair 0, so one pair
+// finishes a cycle and goes to store B through the rail and rounding stages, while a second
+// window serves the pairs still on the last group. B is copied to P once the taps are no longer
+// needed.
 module fde_padding (
     input  wire            clk,
     input  wire            rst_n,
@@ -497,8 +498,6 @@ module fde_padding (
         end
     endgenerate
 
-    assign pipeline_empty = !issue_valid && !macro_valid && !tap_valid && !sum_valid;
-
     // finishing pair
     reg [27:0] finished_even_i;
     reg [27:0] finished_even_q;
@@ -520,14 +519,62 @@ module fde_padding (
         end
     end
 
+    // chip rails
+    // PN420 and PN945 chips are sent as c (1 + j), which turns the sums into Sr - Si and
+    // Sr + Si. PN595 chips are on I alone and leave Sr and Si as they are.
+    wire        both_rails;
+    wire [28:0] even_i;
+    wire [28:0] even_q;
+    wire [28:0] odd_i;
+    wire [28:0] odd_q;
+
+    assign both_rails = mode != PN595;
+    assign even_i = {finished_even_i[27], finished_even_i};
+    assign even_q = {finished_even_q[27], finished_even_q};
+    assign odd_i = {finished_odd_i[27], finished_odd_i};
+    assign odd_q = {finished_odd_q[27], finished_odd_q};
+
+    reg         rail_even;
+    reg         rail_odd;
+    reg  [8:0]  rail_word;
+    reg  [28:0] rail_even_i;
+    reg  [28:0] rail_even_q;
+    reg  [28:0] rail_odd_i;
+    reg  [28:0] rail_odd_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            rail_even <= 1'b0;
+            rail_odd <= 1'b0;
+        end else begin
+            rail_even <= write_even;
+            rail_odd <= write_odd;
+        end
+        rail_word <= write_word;
+        if (both_rails) begin
+            rail_even_i <= even_i - even_q;
+            rail_even_q <= even_i + even_q;
+            rail_odd_i <= odd_i - odd_q;
+            rail_odd_q <= odd_i + odd_q;
+        end else begin
+            rail_even_i <= even_i;
+            rail_even_q <= even_q;
+            rail_odd_i <= odd_i;
+            rail_odd_q <= odd_q;
+        end
+    end
+
+    assign pipeline_empty = !issue_valid && !macro_valid && !tap_valid && !sum_valid
+                            && !rail_even && !rail_odd;
+
     // rs(sum, 1, 18)
     function [17:0] round_sum;
-        input [27:0] sum;
+        input [28:0] sum;
         reg   [18:0] halved;
         begin
             halved = {sum[18], sum[18:1]} + {18'd0, sum[0] & ~sum[18]};
-            if (!((&sum[27:18]) | ~(|sum[27:18]))) begin
-                round_sum = sum[27] ? 18'h20000 : 18'h1ffff;
+            if (!((&sum[28:18]) | ~(|sum[28:18]))) begin
+                round_sum = sum[28] ? 18'h20000 : 18'h1ffff;
             end else if (halved[18:17] == 2'b01) begin
                 round_sum = 18'h1ffff;
             end else begin
@@ -564,17 +611,17 @@ module fde_padding (
             b_addr[1] <= 11'd0;
             b_wdata[0] <= 36'd0;
             b_wdata[1] <= 36'd0;
-            if (write_even) begin
+            if (rail_even) begin
                 b_ce[0] <= 1'b1;
                 b_we[0] <= 1'b1;
-                b_addr[0] <= {2'b00, write_word};
-                b_wdata[0] <= {round_sum(finished_even_q), round_sum(finished_even_i)};
+                b_addr[0] <= {2'b00, rail_word};
+                b_wdata[0] <= {round_sum(rail_even_q), round_sum(rail_even_i)};
             end
-            if (write_odd) begin
+            if (rail_odd) begin
                 b_ce[1] <= 1'b1;
                 b_we[1] <= 1'b1;
-                b_addr[1] <= {2'b00, write_word};
-                b_wdata[1] <= {round_sum(finished_odd_q), round_sum(finished_odd_i)};
+                b_addr[1] <= {2'b00, rail_word};
+                b_wdata[1] <= {round_sum(rail_odd_q), round_sum(rail_odd_i)};
             end
             if (phase == COPY) begin
                 b_ce[0] <= 1'b1;
