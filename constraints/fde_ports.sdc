@@ -75,8 +75,8 @@ set_output_delay {*}$fabric -max 2000 [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[15]}]
 
 # resets
-# rst_n and hresetn are asserted without a clock and released through fde_rstsync, and
-# rst_n also gates the stream handshakes at once. We bound them to one period of their
+# rst_n reaches only the first stage of its two-flop synchronizer. hresetn is asserted
+# without a clock and released through fde_rstsync. We bound both to one period of their
 # own clock and drop the hold check, which has no clock edge to refer to.
 set_max_delay 882 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

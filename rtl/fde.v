@@ -57,25 +57,25 @@ module fde #(
 );
 
     // Resets
+    // rst_n is synchronized at both edges, so the core reset and the port gating below are
+    // plain clk registers. They share one D, and the port register stays separate so that
+    // it can sit near the ports, away from the core reset's tree.
 
-    wire core_rst_n;
-    wire port_rst_n;
+    wire rst_n_synced;
+    reg  core_rst_n;
+    reg  port_rst_n;
     wire fabric_rst_n;
 
-    fde_rstsync u_core_rstsync (
-        .clk    (clk),
-        .arst_n (rst_n),
-        .rst_n  (core_rst_n)
+    fde_sync u_core_rstsync (
+        .clk (clk),
+        .d   (rst_n),
+        .q   (rst_n_synced)
     );
 
-    // The stream handshakes get a synchronizer of their own, beside the ports, so that
-    // they leave the core reset's tree out of their output budget. Its release may differ
-    // from the core's by a cycle, which is harmless because ENABLE is clear then.
-    fde_rstsync u_port_rstsync (
-        .clk    (clk),
-        .arst_n (rst_n),
-        .rst_n  (port_rst_n)
-    );
+    always @(posedge clk) begin
+        core_rst_n <= rst_n_synced;
+        port_rst_n <= rst_n_synced;
+    end
 
     fde_rstsync u_fabric_rstsync (
         .clk    (hclk),
@@ -527,8 +527,8 @@ module fde #(
     );
 
     // Port gating
-    // The synchronizer output falls as soon as rst_n does, so no beat is taken and no symbol
-    // given in that cycle.
+    // The ports drop at the edge at which core_rst_n falls, a cycle before the units are
+    // cleared, so no beat or tap is taken and no symbol given while they are reset.
 
     assign fr_ready = frontend_fr_ready & port_rst_n;
     assign cir_ready = frontend_cir_ready & port_rst_n;

@@ -45,11 +45,16 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
-# Clock-domain crossings, all inside the AHB bridge, and the two resets
+# Clock-domain crossings inside the AHB bridge, and the two resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
-reason = "each reset is asserted asynchronously and released through its own fde_rstsync chains"
+from = ["hresetn"]
+reason = "the fabric reset is asserted asynchronously and released through its fde_rstsync chain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+reason = "the core reset is synchronized at both edges by a two-flop fde_sync, and the core reset and the port gating are registered from its output"
 
 [[crossing]]
 scheme = "synchroniser"
