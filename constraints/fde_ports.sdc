@@ -29,14 +29,14 @@ set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
 # frame input, west
-set frame_in [get_ports {fr_valid fr_first fr_last fr_chan* fr_pn* fr_i0* fr_q0* fr_i1* fr_q1*}]
+set frame_in [get_ports {fr_valid fr_first fr_last fr_chan* fr_pn* fr_seq* fr_i0* fr_q0* fr_i1* fr_q1*}]
 set_input_delay {*}$core -max 310 $frame_in
 set_input_delay {*}$core -min 0 $frame_in
 set_output_delay {*}$core -max 310 [get_ports fr_ready]
 set_output_delay {*}$core -min 0 [get_ports fr_ready]
 
 # impulse response input, west
-set cir_in [get_ports {cir_valid cir_first cir_last cir_i* cir_q*}]
+set cir_in [get_ports {cir_valid cir_first cir_last cir_seq* cir_i* cir_q*}]
 set_input_delay {*}$core -max 440 $cir_in
 set_input_delay {*}$core -min 0 $cir_in
 set_output_delay {*}$core -max 440 [get_ports cir_ready]

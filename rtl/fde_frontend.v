@@ -16,6 +16,7 @@ module fde_frontend (
     input  wire         fr_last,
     input  wire [2:0]   fr_chan,
     input  wire [1:0]   fr_pn,
+    input  wire [3:0]   fr_seq,
     input  wire [11:0]  fr_i0,
     input  wire [11:0]  fr_q0,
     input  wire [11:0]  fr_i1,
@@ -26,6 +27,7 @@ module fde_frontend (
     output reg          cir_ready,
     input  wire         cir_first,
     input  wire         cir_last,
+    input  wire [3:0]   cir_seq,
     input  wire [11:0]  cir_i,
     input  wire [11:0]  cir_q,
 
@@ -79,6 +81,12 @@ module fde_frontend (
     localparam [1:0] KIND_HEAD = 2'd0;
     localparam [1:0] KIND_BODY = 2'd1;
     localparam [1:0] KIND_PAD = 2'd2;
+
+    localparam [2:0] PORT_IDLE = 3'd0;
+    localparam [2:0] PORT_SEEK = 3'd1;
+    localparam [2:0] PORT_OLDER = 3'd2;
+    localparam [2:0] PORT_OWN = 3'd3;
+    localparam [2:0] PORT_DRAIN = 3'd4;
 
     localparam [1:0] CIR_IDLE = 2'd0;
     localparam [1:0] CIR_WAIT = 2'd1;
@@ -232,8 +240,11 @@ module fde_frontend (
         end
     end
 
+    reg [3:0] frame_seq;
+
     always @(posedge clk) begin
         if (!rst_n) begin
+            frame_seq <= 4'd0;
             frame_pn <= 2'd0;
             frame_qam <= 2'd0;
             frame_sigma2 <= 32'd0;
@@ -242,6 +253,7 @@ module fde_frontend (
             frame_head_pairs <= 9'd210;
             frame_beats <= 12'd2100;
         end else if (first_good) begin
+            frame_seq <= fr_seq;
             frame_pn <= fr_pn;
             frame_qam <= chan_qam;
             frame_sigma2 <= chan_sigma2;
@@ -524,28 +536,82 @@ module fde_frontend (
     wire write_b1 = write_b0 & s4_slot1;
 
     // CIR stream
-    // cir_ready drops after a cir_last that ends the CIR: one that follows cir_first, or
-    // any once the window has closed. Taps are registered as taken and stored a cycle later.
+    // From the frame's first beat the port looks for the frame's own CIR by sequence number.
+    // A tap offered with cir_first is registered while cir_ready is low and judged in the
+    // next cycle, which keeps the 4-bit compare off the input paths. The frame's own CIR is
+    // taken, an older one is taken and dropped up to its cir_last, and one of a later frame
+    // waits. A tap without cir_first is taken alone and dropped, since the tap behind it may
+    // be a first tap. A CIR begun before the window closes runs to its cir_last with
+    // cir_ready high, and the port then stays low until the next frame's first beat.
 
-    reg cir_started;
+    reg  [2:0] cir_port;
+    reg        offer_valid;
+    reg        offer_first;
+    reg  [3:0] offer_seq;
 
-    wire cir_take = cir_valid & cir_ready;
-    wire cir_ends = cir_take & cir_last & (cir_started | cir_first | cir_closed);
+    wire       cir_take = cir_valid & cir_ready;
+    wire       cir_ends = cir_take & cir_last;
+    wire [3:0] offer_distance = offer_seq - frame_seq;
+    wire       offer_judged = (cir_port == PORT_SEEK) & ~cir_ready & offer_valid & ~cir_closed;
+    wire       offer_headless = offer_judged & ~offer_first;
+    wire       offer_own = offer_judged & offer_first & (offer_distance == 4'd0);
+    wire       offer_older = offer_judged & offer_first & offer_distance[3];
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            cir_ready <= 1'b0;
-            cir_started <= 1'b0;
-        end else if (first_good) begin
-            cir_ready <= 1'b1;
-            cir_started <= 1'b0;
+            offer_valid <= 1'b0;
         end else begin
-            if (cir_ends) begin
-                cir_ready <= 1'b0;
-            end
-            if (cir_take & cir_first) begin
-                cir_started <= 1'b1;
-            end
+            offer_valid <= cir_valid & ~cir_ready;
+        end
+        offer_first <= cir_first;
+        offer_seq <= cir_seq;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            cir_port <= PORT_IDLE;
+            cir_ready <= 1'b0;
+        end else if (first_good) begin
+            cir_port <= PORT_SEEK;
+            cir_ready <= 1'b0;
+        end else begin
+            case (cir_port)
+                PORT_SEEK: begin
+                    cir_ready <= offer_headless | offer_own | offer_older;
+                    if (cir_closed) begin
+                        cir_port <= PORT_IDLE;
+                    end else if (offer_own) begin
+                        cir_port <= PORT_OWN;
+                    end else if (offer_older) begin
+                        cir_port <= PORT_OLDER;
+                    end
+                end
+                PORT_OLDER: begin
+                    if (cir_ends) begin
+                        cir_ready <= 1'b0;
+                        cir_port <= cir_closed ? PORT_IDLE : PORT_SEEK;
+                    end else if (cir_closed) begin
+                        cir_port <= PORT_DRAIN;
+                    end
+                end
+                PORT_OWN: begin
+                    if (cir_ends) begin
+                        cir_ready <= 1'b0;
+                        cir_port <= PORT_IDLE;
+                    end else if (cir_closed) begin
+                        cir_port <= PORT_DRAIN;
+                    end
+                end
+                PORT_DRAIN: begin
+                    if (cir_ends) begin
+                        cir_ready <= 1'b0;
+                        cir_port <= PORT_IDLE;
+                    end
+                end
+                default: begin
+                    cir_ready <= 1'b0;
+                end
+            endcase
         end
     end
 
@@ -558,7 +624,7 @@ module fde_frontend (
         if (!rst_n) begin
             tap_valid <= 1'b0;
         end else begin
-            tap_valid <= cir_take & ~cir_closed;
+            tap_valid <= cir_take & (cir_port == PORT_OWN) & ~cir_closed;
         end
         tap_first_mark <= cir_first;
         tap_last_mark <= cir_last;
@@ -696,7 +762,7 @@ module fde_frontend (
 
     // Clock request: the gate stays open until the streams, the pipeline and the store
     // requests are all idle.
-    assign active = fr_ready | cir_ready | in_take | tap_valid | fill_on
+    assign active = fr_ready | cir_ready | (cir_port == PORT_SEEK) | in_take | tap_valid | fill_on
                   | s0_valid | s1_valid | (|pipe_valid) | s4_valid
                   | cir_length_pending | frame_start | pad_clear | ev_channel | ev_pn_code
                   | ev_frame_length | ev_cir_length | ev_cir_late | (|wk_ce) | (|pn_ce);

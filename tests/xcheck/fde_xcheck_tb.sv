@@ -14,9 +14,9 @@ module fde_xcheck_tb;
   end
 
   logic fr_valid = 1'b0;
-  logic [54:0] frame_word = '0;
+  logic [58:0] frame_word = '0;
   logic cir_valid = 1'b0;
-  logic [25:0] cir_word = '0;
+  logic [29:0] cir_word = '0;
   logic hsel = 1'b0;
   logic [11:0] haddr = '0;
   logic [1:0] htrans = 2'b00;
@@ -48,6 +48,7 @@ module fde_xcheck_tb;
     .fr_last(frame_word[53]),
     .fr_chan(frame_word[52:50]),
     .fr_pn(frame_word[49:48]),
+    .fr_seq(frame_word[58:55]),
     .fr_i0(frame_word[11:0]),
     .fr_q0(frame_word[23:12]),
     .fr_i1(frame_word[35:24]),
@@ -56,6 +57,7 @@ module fde_xcheck_tb;
     .cir_ready(cir_ready),
     .cir_first(cir_word[25]),
     .cir_last(cir_word[24]),
+    .cir_seq(cir_word[29:26]),
     .cir_i(cir_word[11:0]),
     .cir_q(cir_word[23:12]),
     .sym_valid(sym_valid),
@@ -113,8 +115,8 @@ module fde_xcheck_tb;
       end
     end
 
-  logic [55:0] beats[0:4095];
-  logic [25:0] taps[0:2047];
+  logic [58:0] beats[0:4095];
+  logic [29:0] taps[0:2047];
 
   // One 32-bit AHB write, with the slave's ready looped back
   task automatic ahb_write(logic [11:0] addr, logic [31:0] data);
@@ -159,7 +161,7 @@ module fde_xcheck_tb;
     @(posedge clk);
     #0.05;
     fr_valid = 1'b1;
-    frame_word = beats[0][54:0];
+    frame_word = beats[0];
     index = 0;
     while (index < count) begin
       @(posedge clk);
@@ -172,7 +174,7 @@ module fde_xcheck_tb;
       end
       #0.05;
       if (index < count)
-        frame_word = beats[index][54:0];
+        frame_word = beats[index];
       else
         fr_valid = 1'b0;
     end
