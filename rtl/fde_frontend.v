@@ -589,7 +589,7 @@ module fde_frontend (
                 PORT_OLDER: begin
                     if (cir_ends) begin
                         cir_ready <= 1'b0;
-                        cir_port <= cir_closed ? PORT_IDLE : PORT_SEEK;
+                        cir_port <= PORT_SEEK;
                     end else if (cir_closed) begin
                         cir_port <= PORT_DRAIN;
                     end
@@ -602,14 +602,12 @@ module fde_frontend (
                         cir_port <= PORT_DRAIN;
                     end
                 end
-                PORT_DRAIN: begin
+                // idle and drain: cir_ready is low while idle, so only a drain ends here
+                default: begin
                     if (cir_ends) begin
                         cir_ready <= 1'b0;
                         cir_port <= PORT_IDLE;
                     end
-                end
-                default: begin
-                    cir_ready <= 1'b0;
                 end
             endcase
         end
