@@ -103,7 +103,8 @@ d       action
 1..7    a CIR of a later frame: it waits with ``cir_ready`` low until that frame's first beat
 ======  =================================================================================
 
-The decision is registered, so ``cir_ready`` rises one or two cycles after the tap is offered,
+An older CIR that is being dropped when the window closes is still dropped up to its
+``cir_last``. The decision is registered, so ``cir_ready`` rises two cycles after the tap is offered,
 and the offered tap must be held (valid and data) until it is taken. Taps offered without
 ``cir_first`` while a first tap is awaited are taken and dropped. Outside the window from a
 frame's first beat to the end of its CIR, taps wait. For the sequence numbers to stay
@@ -180,7 +181,8 @@ five ``clk`` cycles with the clock running, and at power-up the outputs are defi
 fourth edge of the reset.
 
 After the reset ends, the streams stay stalled until ENABLE is set, and the front end then
-drops beats and taps up to the next ``fr_first`` and ``cir_first``. AHB transfers during a core
+drops beats up to the next ``fr_first``. Taps wait until that frame's first beat, and then
+those ahead of the next ``cir_first`` are dropped. AHB transfers during a core
 reset get an ERROR response.
 
 A fabric reset (``hresetn`` low) returns the AHB slave and its half of the crossing to idle
@@ -192,4 +194,6 @@ falls in the first ``hclk`` cycle after ``hresetn`` rises is served.
 The crossing's address, write-data and read-data holding registers have no reset and change
 only while both the request and the synchronized acknowledge are low. A reset on either side
 clears only its own request or acknowledge. A write that is cut by a fabric reset is either
-done whole or not at all; a read cut by a core reset gets ERROR.
+done whole or not at all. A read cut by a core reset gets ERROR, or OKAY with the register's
+value when the core made the access before it entered reset; it never gets OKAY with other
+data.

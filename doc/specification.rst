@@ -288,5 +288,6 @@ budget. With LANES = 1 (a trial build for the cell count only) every pass takes 
 and the schedule above does not hold.
 
 The input window closes at cycle 2,364, after the longest burst (2,363 beats). Beats after it
-are taken and dropped up to ``fr_last``. The CIR is taken from cycle 0 until step 2 starts;
-taps later than that are dropped up to ``cir_last`` and counted as missing.
+are taken and dropped up to ``fr_last``. The frame's own CIR is taken from cycle 2 (its first tap
+is judged by sequence number first) up to cycle 13,890, before step 2 starts; taps later than
+that are dropped up to ``cir_last`` and counted as missing.
