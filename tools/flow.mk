@@ -49,7 +49,7 @@ printf '%s\n' \
 	"liberty_files: [$$(printf "'%s', " $(3) | sed 's/, $$//')]" \
 	"mode: replace" \
 	"reset: {rst_n: 0, hresetn: 0}" \
-	"reset_cycles: 4" \
+	"reset_cycles: 6" \
 	"golden_x: $$golden_x" \
 	"coarse_cells: true" \
 	"clock: [clk, hclk]" \
