@@ -75,6 +75,27 @@ proc scan_flop_behind {net} {
     return ""
 }
 
+# The input port behind a net, through buffers and inverters alone, or "".
+proc scan_port_behind {net} {
+    for {set depth 0} {$net ne "NULL" && $depth < 4} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
 # The flops whose D pins a net reaches through buffers and inverters alone.
 proc scan_flops_ahead {net} {
     set found {}
@@ -147,16 +168,18 @@ proc scan_stitch {chains hclk_chain gate_cell} {
     set scan_pairs [dict create]
     set first_stages {}
     dict for {inst port} $domain {
-        set source [scan_flop_behind [[$inst findITerm D] getNet]]
-        if {$source eq ""} {
-            continue
-        }
-        if {[dict exists $domain $source]} {
-            set source_port [dict get $domain $source]
-        } else {
-            set source_port [scan_clock_port [$source findITerm CLK]]
-        }
-        if {$source_port eq $port} {
+        set d_net [[$inst findITerm D] getNet]
+        set source [scan_flop_behind $d_net]
+        if {$source ne ""} {
+            if {[dict exists $domain $source]} {
+                set source_port [dict get $domain $source]
+            } else {
+                set source_port [scan_clock_port [$source findITerm CLK]]
+            }
+            if {$source_port eq $port} {
+                continue
+            }
+        } elseif {[scan_port_behind $d_net] ni $::scan_async_inputs} {
             continue
         }
         lappend first_stages $inst

@@ -97,6 +97,8 @@ set strap_m9 {width 1.6 spacing 1.2 pitch 43.2 offset 4.0}
 set scan_chains 16
 set scan_chain_hclk 15
 set scan_out_gate AND2x2_ASAP7_75t_L
+# asynchronous inputs that enter through a synchronizer
+set scan_async_inputs {rst_n}
 
 # placement
 set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFHQN* DFFLQN*}
