@@ -410,7 +410,33 @@ class Block:
     """Registers and per-channel contexts, frame by frame, with the framing error rules."""
 
     def __init__(self):
+        self.cirs = []
         self.core_reset()
+
+    def offer_cir(self, seq, cir_re, cir_im, delay):
+        """Queue a CIR on the stream; delay is its first tap's cycle from the next frame's first beat.
+
+        The queue is the correlator's side of the stream, so a core reset leaves it as it is.
+        """
+        self.cirs.append(dict(seq=seq & 0xF, re=cir_re, im=cir_im, delay=delay))
+
+    def match_cir(self, seq):
+        """Takes the frame's own CIR off the stream, dropping older ones; None if it has not come.
+
+        A CIR of a later frame stays queued and is offered from that frame's first beat on.
+        """
+        own = None
+        while self.cirs:
+            distance = (self.cirs[0]["seq"] - seq) % 16
+            if distance == 0:
+                own = self.cirs.pop(0)
+                break
+            if distance < 8:
+                break
+            self.cirs.pop(0)
+        for waiting in self.cirs:
+            waiting["delay"] = min(waiting["delay"], 0)
+        return own
 
     def core_reset(self):
         self.enable = False
@@ -451,12 +477,17 @@ class Block:
     def count_error(self, channel):
         channel.errors = min(channel.errors + 1, 255)
 
-    def frame(self, chan, pn_code, samples_re, samples_im, beats, cir_re, cir_im, cir_delay):
+    def frame(self, chan, pn_code, samples_re, samples_im, beats, cir_re, cir_im, cir_delay,
+              seq=0):
         """Take one burst; returns the frame's steps, or None when the burst is dropped.
 
         beats is the number of beats up to fr_last, cir_delay the cycle (from the first beat)
-        at which the first tap is offered. Taps are stored up to the start of step 2.
+        at which the first tap of the burst's own CIR is offered, after any CIRs already
+        queued; cir_re None sends no CIR with the burst. Taps are stored up to the start of
+        step 2.
         """
+        if cir_re is not None:
+            self.offer_cir(seq, cir_re, cir_im, cir_delay)
         if chan > 5:
             self.stat |= STAT_CHANNEL
             if pn_code == 3:
@@ -472,10 +503,14 @@ class Block:
         use_q = channel.pad_valid and channel.last_pn == pn_code
 
         burst_fault = beats != burst_beats(pn_code)
-        first_tap = max(cir_delay, 0)
+        own = self.match_cir(seq)
+        if own is None:
+            own = dict(re=np.zeros(0, dtype=np.int64), im=np.zeros(0, dtype=np.int64), delay=0)
+        cir_re, cir_im = own["re"], own["im"]
+        first_tap = max(own["delay"], 0)
         sent = len(cir_re)
         stored = min(sent, length, max(0, STEP2_START - first_tap))
-        late = first_tap + sent > STEP2_START
+        late = sent == 0 or first_tap + sent > STEP2_START
         cir_fault = late or sent != length
 
         steps = equalize_frame(samples_re, samples_im, cir_re[:stored], cir_im[:stored],
