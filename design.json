@@ -53,6 +53,7 @@
       "+test=framing_code",
       "+test=resets",
       "+test=bridge",
+      "+test=cir_sequence",
       "+test=registers"
     ]
   },

@@ -113,7 +113,7 @@ def field(value, bits):
     return int(value) & ((1 << bits) - 1)
 
 
-def beat_lines(chan, pn_code, re, im):
+def beat_lines(chan, pn_code, seq, re, im):
     count = re.size
     beats = (count + 1) // 2
     lines = []
@@ -123,19 +123,20 @@ def beat_lines(chan, pn_code, re, im):
             i1, q1 = re[2 * beat + 1], im[2 * beat + 1]
         else:
             i1, q1 = 0, 0
-        word = ((beat == 0) << 54) | ((beat == beats - 1) << 53) | (chan << 50) | (pn_code << 48)
+        word = (seq << 55) | ((beat == 0) << 54) | ((beat == beats - 1) << 53) | (chan << 50)
+        word |= pn_code << 48
         word |= (field(q1, 12) << 36) | (field(i1, 12) << 24) | (field(q0, 12) << 12)
         word |= field(i0, 12)
-        lines.append(f"{word:014x}")
+        lines.append(f"{word:015x}")
     return lines
 
 
-def cir_lines(re, im):
+def cir_lines(seq, re, im):
     lines = []
     for tap in range(re.size):
-        word = ((tap == 0) << 25) | ((tap == re.size - 1) << 24)
+        word = (seq << 26) | ((tap == 0) << 25) | ((tap == re.size - 1) << 24)
         word |= (field(im[tap], 12) << 12) | field(re[tap], 12)
-        lines.append(f"{word:07x}")
+        lines.append(f"{word:08x}")
     return lines
 
 
@@ -174,9 +175,14 @@ class Run:
 
     def frame(self, chan, burst, start=0, cir=None, cir_delay=0, beats=None, chan_code=None,
               pn_code=None, aborted=False):
-        """Add one burst; beats shortens or lengthens it, chan_code and pn_code corrupt it."""
+        """Add one burst; beats shortens or lengthens it, chan_code and pn_code corrupt it.
+
+        Bursts are numbered in send order, taken or not, and the number modulo 16 is the
+        burst's sequence number. cir None sends no CIR with the burst.
+        """
         identity = self.frames
         self.frames += 1
+        seq = identity % 16
         chan_code = chan if chan_code is None else chan_code
         pn_code = burst["pn"] if pn_code is None else pn_code
         normal = fm.burst_beats(burst["pn"])
@@ -187,22 +193,30 @@ class Run:
         re, im = burst["re"][:count], burst["im"][:count]
         if beats == normal:
             re, im = re[:burst["count"]], im[:burst["count"]]
-        self.files[f"frame_{identity}.beats"] = beat_lines(chan_code, pn_code, re, im)
+        self.files[f"frame_{identity}.beats"] = beat_lines(chan_code, pn_code, seq, re, im)
         if cir is not None:
-            self.files[f"frame_{identity}.cir"] = cir_lines(*cir)
+            self.files[f"frame_{identity}.cir"] = cir_lines(seq, *cir)
 
         steps = None
         if not aborted and self.block.enable:
-            cir_re, cir_im = cir if cir is not None else (np.zeros(0, int), np.zeros(0, int))
+            cir_re, cir_im = cir if cir is not None else (None, None)
             steps = self.block.frame(chan_code, pn_code, re, im, beats, cir_re, cir_im,
-                                     cir_delay)
+                                     cir_delay, seq=seq)
         expect = int(steps is not None)
         if expect:
             self.files[f"frame_{identity}.syms"] = symbol_lines(*steps["symbols"])
         self.events.append(f"frame {identity} {start} {cir_delay if cir is not None else 0} "
                            f"{expect}")
-        self.results.append(dict(identity=identity, chan=chan, burst=burst, steps=steps))
+        self.results.append(dict(identity=identity, chan=chan, burst=burst, steps=steps,
+                                 whole=beats == normal))
         return identity, steps
+
+    def cir(self, identity, cir, delay):
+        """Offer burst identity's CIR ahead of the next frame's own, apart from its burst."""
+        seq = identity % 16
+        self.files[f"frame_{identity}.cir"] = cir_lines(seq, *cir)
+        self.block.offer_cir(seq, *cir, delay)
+        self.events.append(f"cir {identity} {delay}")
 
     def save(self, root):
         folder = os.path.join(root, self.name)
@@ -243,13 +257,15 @@ def modes():
     run = Run("modes", 102)
     links = {3: link_for(run.rng, 1), 4: link_for(run.rng, 3)}
     run.program({3: (0, links[3].sigma2()), 4: (2, links[4].sigma2())}, EPS)
-    first = links[3].bursts([(0, 0, 1.0), (1, 1, 1.0)])
+    first = links[3].bursts([(0, 0, 1.0), (1, 1, 1.0), (1, 1, 1.0)])
     second = links[4].bursts([(2, 2, 1.0), (2, 3, 1.0)])
     run.note("PN420 4-QAM, then PN595 16-QAM on the same channel")
     run.frame(3, first[0], cir=links[3].cir(420), cir_delay=2400)
     run.write(0x130, 1)
     run.events.append(f"wait {SETTLE}")
     run.frame(3, first[1], cir=links[3].cir(595), cir_delay=2400)
+    run.note("PN595 again, with the padding of the frame before")
+    run.frame(3, first[2], cir=links[3].cir(595), cir_delay=2400)
     run.note("PN945 cross 32-QAM, then 64-QAM")
     run.frame(4, second[0], cir=links[4].cir(945), cir_delay=2400)
     run.write(0x140, 3)
@@ -413,6 +429,41 @@ def bridge():
     return run
 
 
+def cir_sequence():
+    run = Run("cir_sequence", 111)
+    plan = {0: 1, 1: 0, 2: 1, 3: 3}
+    links = {chan: link_for(run.rng, qam) for chan, qam in plan.items()}
+    channels = {chan: (qam, links[chan].sigma2()) for chan, qam in plan.items()}
+    run.program(channels, EPS)
+    bursts = {chan: links[chan].bursts([(0, qam, 1.0)] * 2) for chan, qam in plan.items()}
+
+    run.note("core reset at beat 1,000 of channel 0's burst, before its CIR was sent")
+    aborted, _ = run.frame(0, bursts[0][0], aborted=True)
+    run.events.append(f"corereset {aborted} 1000")
+    run.block.core_reset()
+    run.read(fm.REGISTER_CTRL)
+    run.program(channels, EPS)
+    run.note("channel 0's CIR waits for channel 1's burst and is dropped as older")
+    run.cir(aborted, links[0].cir(420), -200)
+    for chan in (1, 2, 3):
+        run.frame(chan, bursts[chan][0], cir=links[chan].cir(420), cir_delay=2400)
+
+    run.note("CIR of a dropped burst offered in the next frame's window, ahead of its own")
+    dropped, _ = run.frame(0, bursts[0][1], chan_code=6)
+    run.cir(dropped, links[0].cir(420), 500)
+    run.frame(1, bursts[1][1], cir=links[1].cir(420), cir_delay=2400)
+
+    run.note("a frame whose CIR never comes, while the next frame's CIR waits")
+    run.cir(run.frames + 1, links[3].cir(420), 2400)
+    run.frame(2, bursts[2][1])
+    run.frame(3, bursts[3][1])
+    run.events.append("wait 100000")
+    run.read(fm.REGISTER_STAT)
+    for chan in plan:
+        run.read(0x108 + 0x10 * chan)
+    return run
+
+
 def registers():
     run = Run("registers", 110)
     link = link_for(run.rng, 3)
@@ -441,7 +492,7 @@ def registers():
 
 
 RUNS = (workload, modes, fullscale, pn945, framing_burst, framing_cir, framing_code, resets,
-        bridge, registers)
+        bridge, cir_sequence, registers)
 
 
 def error_db(values, symbols):
@@ -466,6 +517,22 @@ def report(run):
               f"refined {refined:6.1f} dB")
 
 
+def padding_coverage(runs):
+    """Every PN mode has a whole frame with symbols that subtracts a nonzero rebuilt padding."""
+    missing = []
+    for pn_mode, length in fm.PN_LENGTHS.items():
+        found = [(run.name, result["identity"]) for run in runs for result in run.results
+                 if result["steps"] is not None and result["steps"]["used_q"]
+                 and result["whole"] and result["burst"]["pn"] == pn_mode
+                 and np.any(result["steps"]["head"][0] != fm.frontend_head(
+                     result["burst"]["re"], result["burst"]["im"], pn_mode, None, None)[0])]
+        print(f"PN{length} frames with padding: "
+              + (", ".join(f"{name} {identity}" for name, identity in found) or "none"))
+        if not found:
+            missing.append(f"PN{length}")
+    return missing
+
+
 def main():
     here = os.path.dirname(os.path.abspath(__file__))
     parser = argparse.ArgumentParser(description=__doc__)
@@ -485,6 +552,10 @@ def main():
               f"{len(run.events):3d} events")
         if args.report:
             report(run)
+    missing = padding_coverage(built)
+    if missing:
+        print(f"no whole frame with symbols subtracts a rebuilt padding in {', '.join(missing)}")
+        return 1
     return 0
 
 

@@ -37,8 +37,9 @@ module fde_tb;
 
   // Frame stream
   logic fr_valid = 1'b0;
-  logic [54:0] frame_word = '0;
+  logic [58:0] frame_word = '0;
   wire fr_ready;
+  wire [3:0] fr_seq = frame_word[58:55];
   wire fr_first = frame_word[54];
   wire fr_last = frame_word[53];
   wire [2:0] fr_chan = frame_word[52:50];
@@ -50,8 +51,9 @@ module fde_tb;
 
   // CIR stream
   logic cir_valid = 1'b0;
-  logic [25:0] cir_word = '0;
+  logic [29:0] cir_word = '0;
   wire cir_ready;
+  wire [3:0] cir_seq = cir_word[29:26];
   wire cir_first = cir_word[25];
   wire cir_last = cir_word[24];
   wire [11:0] cir_q = cir_word[23:12];
@@ -94,6 +96,7 @@ module fde_tb;
     .fr_last(fr_last),
     .fr_chan(fr_chan),
     .fr_pn(fr_pn),
+    .fr_seq(fr_seq),
     .fr_i0(fr_i0),
     .fr_q0(fr_q0),
     .fr_i1(fr_i1),
@@ -102,6 +105,7 @@ module fde_tb;
     .cir_ready(cir_ready),
     .cir_first(cir_first),
     .cir_last(cir_last),
+    .cir_seq(cir_seq),
     .cir_i(cir_i),
     .cir_q(cir_q),
     .sym_valid(sym_valid),

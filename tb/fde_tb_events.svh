@@ -24,6 +24,8 @@ function automatic int split_words(string line);
 endfunction
 int reset_kind_of[string];
 int reset_beat_of[string];
+bit cir_apart[string];
+CirOffer pending_cirs[$];
 
 function automatic int parse_int(string word, bit hex);
   int value;
@@ -62,6 +64,10 @@ function automatic void read_events();
       reset_kind_of[words[1]] = words[0] == "corereset" ? RESET_CORE : RESET_FABRIC;
       reset_beat_of[words[1]] = parse_int(words[2], 1'b0);
     end
+
+    // A frame whose CIR a cir event offers sends none with its burst
+    if (words[0] == "cir" && words.size() == 3)
+      cir_apart[words[1]] = 1'b1;
   end
   $fclose(fd);
 endfunction
@@ -83,7 +89,9 @@ endfunction
 
 task automatic run_frame(string id, int start, int cir_delay, bit expect_symbols);
   Frame f;
+  CirOffer c;
   longint reference;
+  int lead;
 
   f = new;
   f.id = id;
@@ -104,11 +112,25 @@ task automatic run_frame(string id, int start, int cir_delay, bit expect_symbols
     @(burst_event);
   wait_cycles(reference + start - cycle);
 
-  if (f.taps.size() > 0) begin
-    cir_queue.push_back(f);
-    if (cir_delay < 0)
-      wait_cycles(-cir_delay);
+  lead = 0;
+  while (pending_cirs.size() > 0) begin
+    c = pending_cirs.pop_front();
+    c.anchor = f;
+    cir_queue.push_back(c);
+    if (-c.delay > lead)
+      lead = -c.delay;
   end
+  if (f.taps.size() > 0 && !cir_apart.exists(id)) begin
+    c = new;
+    c.id = id;
+    c.delay = cir_delay;
+    c.anchor = f;
+    c.taps = f.taps;
+    cir_queue.push_back(c);
+    if (-cir_delay > lead)
+      lead = -cir_delay;
+  end
+  wait_cycles(lead);
 
   if (f.reset_kind == RESET_CORE) begin
     reset_busy = 1'b1;
@@ -128,6 +150,23 @@ task automatic run_frame(string id, int start, int cir_delay, bit expect_symbols
   while (reset_busy)
     @(reset_event);
 endtask
+
+// Queues frame ID's CIR ahead of the next frame's own.
+function automatic void queue_cir(string id, int delay);
+  CirOffer c;
+
+  c = new;
+  c.id = id;
+  c.delay = delay;
+  c.own = 1'b0;
+  if (read_hex_file(case_path($sformatf("frame_%s.cir", id))) <= 0) begin
+    fail($sformatf("cir %s: no taps in %s", id, case_path($sformatf("frame_%s.cir", id))));
+    return;
+  end
+  foreach (file_values[k])
+    c.taps.push_back(file_values[k][29:0]);
+  pending_cirs.push_back(c);
+endfunction
 
 task automatic run_events();
   int count;
@@ -159,6 +198,8 @@ task automatic run_events();
                    $sformatf("event %0d", k + 1));
     end else if (words[0] == "cutread" && count == 3 && (words[1] == "core" || words[1] == "fabric")) begin
       cut_transfer(words[1] == "core", 1'b0, 12'(parse_int(words[2], 1'b1)), 32'h0, $sformatf("event %0d", k + 1));
+    end else if (words[0] == "cir" && count == 3) begin
+      queue_cir(words[1], parse_int(words[2], 1'b0));
     end else if (words[0] == "frame" && count == 5) begin
       run_frame(words[1], parse_int(words[2], 1'b0), parse_int(words[3], 1'b0), parse_int(words[4], 1'b0) != 0);
     end else if (words[0] == "wait" && count == 2) begin
@@ -174,6 +215,8 @@ task automatic run_events();
     end
   end
   wait_ahb_idle();
+  if (pending_cirs.size() > 0)
+    fail($sformatf("events: %0d CIRs of cir events with no frame after them", pending_cirs.size()));
 endtask
 
 function automatic bit streams_busy();

@@ -8,8 +8,8 @@ class Frame;
   string id;
   int cir_delay = 0;
   bit expect_symbols = 1'b0;
-  logic [55:0] beats[$];
-  logic [25:0] taps[$];
+  logic [58:0] beats[$];
+  logic [29:0] taps[$];
   logic [27:0] symbols[$];
 
   bit [2:0] chan = 3'd0;
@@ -25,6 +25,17 @@ class Frame;
   bit burst_done = 1'b0;
   bit aborted = 1'b0;
   int mismatches = 0;
+endclass
+
+// A CIR on its way: a frame's own, offered from that frame's first beat, or one that a
+// cir event offers ahead of the next frame's own. Delays count from the anchor frame's
+// first beat; a negative delay offers the CIR that long before the anchor's burst.
+class CirOffer;
+  string id;
+  int delay = 0;
+  bit own = 1'b1;
+  Frame anchor = null;
+  logic [29:0] taps[$];
 endclass
 
 logic [63:0] file_values[$];
@@ -75,11 +86,11 @@ function automatic bit load_frame(Frame f);
     return 1'b0;
   end
   foreach (file_values[k])
-    f.beats.push_back(file_values[k][55:0]);
+    f.beats.push_back(file_values[k][58:0]);
 
   count = read_hex_file(case_path($sformatf("frame_%s.cir", f.id)));
   foreach (file_values[k])
-    f.taps.push_back(file_values[k][25:0]);
+    f.taps.push_back(file_values[k][29:0]);
 
   if (f.expect_symbols) begin
     count = read_hex_file(case_path($sformatf("frame_%s.syms", f.id)));

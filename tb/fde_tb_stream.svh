@@ -1,7 +1,7 @@
 // Frame and CIR drivers, symbol checker and stream rules
 
 Frame burst_queue[$];
-Frame cir_queue[$];
+CirOffer cir_queue[$];
 Frame expected_frames[$];
 Frame output_frame = null;
 Frame occupancy_frame = null;
@@ -10,11 +10,10 @@ bit cir_busy = 1'b0;
 bit have_previous = 1'b0;
 longint previous_first_cycle = 0;
 longint previous_taken_cycle = -1;
-bit cir_window = 1'b0;
 int symbol_index = 0;
 
 // Bookkeeping of a taken beat
-function automatic void beat_taken(Frame f, logic [55:0] beat);
+function automatic void beat_taken(Frame f, logic [58:0] beat);
   f.beats_taken++;
   mark_progress();
   if (f.beats_taken == 1) begin
@@ -52,8 +51,8 @@ function automatic bit burst_gap(Frame f, int index);
   return index == 700 || index == 1400 || index == 1401;
 endfunction
 
-function automatic bit cir_gap(Frame f, int index);
-  if (f.cir_delay < 0 || f.cir_delay + 2 * f.taps.size() + 100 > 12000)
+function automatic bit cir_gap(CirOffer c, int index);
+  if (c.delay < 0 || c.delay + 2 * c.taps.size() + 100 > 12000)
     return 1'b0;
   return index == 100 || index == 201 || index == 202;
 endfunction
@@ -61,21 +60,21 @@ endfunction
 // Bursts and CIRs are driven from one clocked block, bursts first, so that a
 // CIR that starts with its frame's first beat sees that beat at the same edge.
 Frame active_burst = null;
-Frame active_cir = null;
+CirOffer active_cir = null;
 int burst_index = 0;
 int cir_index = 0;
 event burst_event;
 event core_reset_due;
 
 always @(posedge clk) begin : drivers
-  Frame f;
+  CirOffer c;
 
   // Frame stream
   if (active_burst == null && burst_queue.size() > 0) begin
     active_burst = burst_queue.pop_front();
     burst_index = 0;
     fr_valid <= 1'b1;
-    frame_word <= active_burst.beats[0][54:0];
+    frame_word <= active_burst.beats[0];
   end else if (active_burst != null) begin
     if (fr_valid && fr_ready) begin
       beat_taken(active_burst, active_burst.beats[burst_index]);
@@ -85,9 +84,9 @@ always @(posedge clk) begin : drivers
       if (burst_index == active_burst.beats.size() || burst_gap(active_burst, burst_index))
         fr_valid <= 1'b0;
       if (burst_index < active_burst.beats.size()) begin
-        frame_word <= active_burst.beats[burst_index][54:0];
+        frame_word <= active_burst.beats[burst_index];
       end else begin
-        frame_word <= {41'h0, cycle[13:0]};
+        frame_word <= {45'h0, cycle[13:0]};
         active_burst = null;
         -> burst_event;
       end
@@ -97,20 +96,21 @@ always @(posedge clk) begin : drivers
   end
   sender_busy = active_burst != null;
 
-  // CIR stream
+  // CIR stream, in order. A frame's own CIR goes with its frame when a core reset aborts
+  // it; a CIR from a cir event is offered whatever becomes of the frames.
   if (active_cir == null && cir_queue.size() > 0) begin
-    f = cir_queue[0];
-    if (f.aborted) begin
+    c = cir_queue[0];
+    if (c.own && c.anchor.aborted) begin
       void'(cir_queue.pop_front());
-    end else if (f.cir_delay < 0 || (f.beats_taken > 0 && cycle >= f.taken_cycle + f.cir_delay)) begin
+    end else if (c.delay < 0 || (c.anchor.beats_taken > 0 && cycle >= c.anchor.taken_cycle + c.delay)) begin
       void'(cir_queue.pop_front());
-      active_cir = f;
+      active_cir = c;
       cir_index = 0;
       cir_valid <= 1'b1;
-      cir_word <= f.taps[0];
+      cir_word <= c.taps[0];
     end
   end else if (active_cir != null) begin
-    if (active_cir.aborted) begin
+    if (active_cir.own && active_cir.anchor.aborted) begin
       cir_valid <= 1'b0;
       active_cir = null;
     end else if (cir_valid && cir_ready) begin
@@ -121,7 +121,7 @@ always @(posedge clk) begin : drivers
       if (cir_index < active_cir.taps.size()) begin
         cir_word <= active_cir.taps[cir_index];
       end else begin
-        cir_word <= {12'h0, cycle[13:0]};
+        cir_word <= {16'h0, cycle[13:0]};
         active_cir = null;
       end
     end else if (!cir_valid) begin
@@ -232,35 +232,82 @@ always @(posedge clk) begin : occupancy
   end
 end
 
-// Stream rules around reset and ENABLE. The block's framing state is followed
-// here from the handshakes, with nonblocking updates, so that every check at an
-// edge sees the state from before it.
+// Stream rules around reset, ENABLE and the CIR windows. The block's framing state is
+// followed here from the handshakes, with nonblocking updates, so that every check at an
+// edge sees the state from before it. A window opens at a frame's first beat and awaits a
+// first tap; the frame's own CIR closes it at its last tap, and an older CIR is dropped
+// up to its last tap while the window keeps waiting.
+localparam int WINDOW_CLOSED = 0;
+localparam int WINDOW_AWAIT = 1;
+localparam int WINDOW_OWN = 2;
+localparam int WINDOW_DROP = 3;
+localparam int CIR_END = 13890;
+
 bit in_burst = 1'b0;
+int cir_window = WINDOW_CLOSED;
+logic [3:0] window_seq = 4'h0;
+longint window_cycle = 0;
+int first_tap_waits = 0;
+
+function automatic int seq_distance(logic [3:0] seq);
+  return int'(4'(seq - window_seq));
+endfunction
 
 always @(posedge clk) begin : stream_rules
+  int distance;
+
+  distance = seq_distance(cir_seq);
+
   if (cycle >= 3) begin
     if (!rst_n && (fr_ready || cir_ready || sym_valid))
       fail($sformatf("core reset: fr_ready %b cir_ready %b sym_valid %b", fr_ready, cir_ready, sym_valid));
     if (rst_n && !enable_requested && (fr_ready || cir_ready))
       fail($sformatf("streams open before ENABLE: fr_ready %b cir_ready %b", fr_ready, cir_ready));
-    if (rst_n && cir_ready && !cir_window)
-      fail("cir_ready high outside a frame's CIR");
+    if (rst_n && cir_ready && cir_window == WINDOW_CLOSED)
+      fail("cir_ready high outside a frame's CIR window");
+  end
+
+  // The own or an older CIR's first tap is decided one or two cycles after it is offered.
+  // Once the taps are final, a CIR that has not begun may wait for the next window.
+  if (rst_n && cir_window == WINDOW_AWAIT && cir_valid && cir_first && !cir_ready && (distance == 0 || distance >= 8) &&
+      cycle <= window_cycle + CIR_END) begin
+    first_tap_waits++;
+    if (first_tap_waits == 3)
+      fail($sformatf("first tap of the CIR with seq %0d offered to the frame with seq %0d for 3 cycles, not taken",
+                     cir_seq, window_seq));
+  end else begin
+    first_tap_waits = 0;
   end
 
   if (!rst_n) begin
     in_burst <= 1'b0;
-    cir_window <= 1'b0;
+    cir_window <= WINDOW_CLOSED;
   end else begin
     if (fr_valid && fr_ready) begin
       if (!in_burst && fr_first && !fr_last)
         in_burst <= 1'b1;
       if (in_burst && fr_last)
         in_burst <= 1'b0;
-      if (!in_burst && fr_first && fr_chan <= 3'd5 && fr_pn != 2'd3)
-        cir_window <= 1'b1;
+      if (!in_burst && fr_first && fr_chan <= 3'd5 && fr_pn != 2'd3) begin
+        cir_window <= WINDOW_AWAIT;
+        window_seq <= fr_seq;
+        window_cycle <= cycle;
+      end
     end
-    if (cir_valid && cir_ready && cir_last)
-      cir_window <= 1'b0;
+    if (cir_valid && cir_ready) begin
+      if (cir_window == WINDOW_AWAIT && cir_first) begin
+        if (distance >= 1 && distance <= 7)
+          fail($sformatf("CIR with seq %0d taken by the frame with seq %0d, before its own frame", cir_seq, window_seq));
+        else if (cir_last)
+          cir_window <= distance == 0 ? WINDOW_CLOSED : WINDOW_AWAIT;
+        else
+          cir_window <= distance == 0 ? WINDOW_OWN : WINDOW_DROP;
+      end else if (cir_window == WINDOW_OWN && cir_last) begin
+        cir_window <= WINDOW_CLOSED;
+      end else if (cir_window == WINDOW_DROP && cir_last) begin
+        cir_window <= WINDOW_AWAIT;
+      end
+    end
   end
 end
 
@@ -268,4 +315,15 @@ always @(negedge rst_n) begin
   #0.001;
   if (fr_ready || cir_ready || sym_valid)
     fail($sformatf("core reset edge: fr_ready %b cir_ready %b sym_valid %b", fr_ready, cir_ready, sym_valid));
+end
+
+// An offered tap is held, valid and data, until it is taken. A core reset may withdraw it.
+bit tap_waiting = 1'b0;
+logic [29:0] tap_offered = '0;
+
+always @(posedge clk) begin : cir_hold
+  if (tap_waiting && rst_n && (!cir_valid || cir_word !== tap_offered))
+    fail($sformatf("CIR driver: tap %08h withdrawn or changed before it was taken", tap_offered));
+  tap_waiting = rst_n && cir_valid && !cir_ready;
+  tap_offered = cir_word;
 end
