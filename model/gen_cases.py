@@ -218,6 +218,10 @@ class Run:
         self.block.offer_cir(seq, *cir, delay)
         self.events.append(f"cir {identity} {delay}")
 
+    def symbol_reset(self, identity, symbol):
+        self.events.append(f"symbolreset {identity} {symbol}")
+        self.block.core_reset()
+
     def save(self, root):
         folder = os.path.join(root, self.name)
         os.makedirs(folder)
@@ -381,6 +385,7 @@ def resets():
     channels = {0: (1, links[0].sigma2()), 1: (0, links[1].sigma2())}
     run.program(channels, EPS)
     first = links[0].bursts([(0, 1, 1.0)] * 3)
+    second = links[1].bursts([(1, 0, 1.0)] * 2)
     run.frame(0, first[0], cir=links[0].cir(420), cir_delay=2400)
     run.note("core reset in mid-burst, the CIR is complete before it")
     identity, _ = run.frame(0, first[1], cir=links[0].cir(420), cir_delay=0, aborted=True)
@@ -388,11 +393,19 @@ def resets():
     run.block.core_reset()
     run.read(fm.REGISTER_CTRL)
     run.program(channels, EPS)
-    run.note("contexts were cleared, so no padding is used")
-    run.frame(0, first[2], cir=links[0].cir(420), cir_delay=2400)
+    run.note("core reset in mid-burst while the CIR is taken")
+    identity, _ = run.frame(1, second[0], cir=links[1].cir(595), cir_delay=400, aborted=True)
+    run.events.append(f"corereset {identity} 600")
+    run.block.core_reset()
+    run.read(fm.REGISTER_CTRL)
+    run.program(channels, EPS)
+    run.note("contexts were cleared, so no padding is used; a core reset cuts the output")
+    identity, _ = run.frame(0, first[2], cir=links[0].cir(420), cir_delay=2400)
+    run.symbol_reset(identity, 1000)
+    run.read(fm.REGISTER_CTRL)
+    run.program(channels, EPS)
     run.note("fabric reset in mid-traffic, the frame completes")
-    identity, _ = run.frame(1, links[1].bursts([(1, 0, 1.0)])[0], cir=links[1].cir(595),
-                            cir_delay=2400)
+    identity, _ = run.frame(1, second[1], cir=links[1].cir(595), cir_delay=2400)
     run.events.append(f"fabricreset {identity} 500")
     run.read(fm.REGISTER_ID)
     run.read(fm.REGISTER_EPS)

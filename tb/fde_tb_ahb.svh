@@ -78,6 +78,24 @@ function automatic void set_shadow(logic [11:0] addr, logic [31:0] value);
   end
 endfunction
 
+function automatic bit shadowed(logic [11:0] addr);
+  if (addr == 12'h000 || addr == 12'h008 || addr == 12'h00C)
+    return 1'b1;
+  return addr >= 12'h100 && addr < 12'h160 && addr[3:0] inside {4'h0, 4'h4};
+endfunction
+
+function automatic logic [31:0] shadow_value(logic [11:0] addr);
+  if (addr == 12'h000)
+    return shadow_ctrl;
+  if (addr == 12'h008)
+    return ID_VALUE;
+  if (addr == 12'h00C)
+    return shadow_eps;
+  if (addr[3:0] == 4'h0)
+    return shadow_cfg[(addr - 12'h100) >> 4];
+  return shadow_sig[(addr - 12'h100) >> 4];
+endfunction
+
 function automatic string response_name(bit response);
   if (response)
     return "ERROR";

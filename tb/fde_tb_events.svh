@@ -25,6 +25,7 @@ endfunction
 int reset_kind_of[string];
 int reset_beat_of[string];
 bit cir_apart[string];
+Frame frame_of[string];
 CirOffer pending_cirs[$];
 
 function automatic int parse_int(string word, bit hex);
@@ -99,6 +100,7 @@ task automatic run_frame(string id, int start, int cir_delay, bit expect_symbols
   f.expect_symbols = expect_symbols;
   if (!load_frame(f))
     abandon($sformatf("frame %s: case files incomplete", id));
+  frame_of[id] = f;
   if (reset_kind_of.exists(id)) begin
     f.reset_kind = reset_kind_of[id];
     f.reset_beat = reset_beat_of[id];
@@ -200,6 +202,10 @@ task automatic run_events();
       cut_transfer(words[1] == "core", 1'b0, 12'(parse_int(words[2], 1'b1)), 32'h0, $sformatf("event %0d", k + 1));
     end else if (words[0] == "cir" && count == 3) begin
       queue_cir(words[1], parse_int(words[2], 1'b0));
+    end else if (words[0] == "symbolreset" && count == 3) begin
+      if (!frame_of.exists(words[1]))
+        abandon($sformatf("events: line %0d names frame %s before it was sent", k + 1, words[1]));
+      symbol_reset(frame_of[words[1]], parse_int(words[2], 1'b0));
     end else if (words[0] == "frame" && count == 5) begin
       run_frame(words[1], parse_int(words[2], 1'b0), parse_int(words[3], 1'b0), parse_int(words[4], 1'b0) != 0);
     end else if (words[0] == "wait" && count == 2) begin

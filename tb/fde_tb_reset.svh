@@ -1,4 +1,4 @@
-// Resets: power-on, a core reset in mid-burst and a fabric reset in mid-traffic
+// Resets: power-on, core resets in mid-burst and mid-output, fabric resets in mid-traffic
 
 int core_resets = 0;
 int fabric_resets = 0;
@@ -31,24 +31,26 @@ task automatic power_on_reset();
   note("power-on reset done");
 endtask
 
+// A core reset aborts every frame in the block, so no more symbols are awaited.
 function automatic void core_reset_assert();
   rst_n = 1'b0;
   enable_requested = 1'b0;
   clear_shadow();
+  if (output_frame != null)
+    note($sformatf("frame %s: %0d symbols given before the core reset", output_frame.id, symbol_index));
+  output_frame = null;
+  occupancy_frame = null;
+  expected_frames.delete();
 endfunction
 
 // Called part of a cycle after the beat that the case names was taken, while
 // the burst is still offered.
 function automatic void core_reset_begin(Frame f);
+  if (f.expect_symbols)
+    fail($sformatf("frame %s: symbols expected for a frame that a core reset aborts", f.id));
   core_reset_assert();
   f.aborted = 1'b1;
   -> burst_event;
-  if (occupancy_frame == f)
-    occupancy_frame = null;
-  if (f.expect_symbols) begin
-    fail($sformatf("frame %s: symbols expected for a frame that a core reset aborts", f.id));
-    expected_frames.delete();
-  end
   note($sformatf("core reset after %0d beats of frame %s", f.beats_taken, f.id));
 endfunction
 
@@ -86,7 +88,7 @@ task automatic core_reset_action(Frame f);
 
   if (f.beats_taken < f.reset_beat)
     @(core_reset_due);
-  #(0.37 * period_ns);
+  #0.3;
   core_reset_begin(f);
   wait_op(cut);
   note($sformatf("%s: %s", describe(cut), response_name(cut.error)));
@@ -102,15 +104,50 @@ task automatic core_reset_action(Frame f);
   -> reset_event;
 endtask
 
+// A core reset 0.3 ns after the clk edge that takes symbol SYMBOL of frame f. The rest of
+// the frame's symbols are not checked, and sym_valid must fall by the fourth edge.
+task automatic symbol_reset(Frame f, int symbol);
+  longint due;
+
+  due = f.first_cycle + LATENCY + symbol;
+  if (!f.expect_symbols || !f.first_taken || f.aborted)
+    abandon($sformatf("symbolreset: frame %s gives no symbols", f.id));
+  wait_cycles(due - 4 - cycle);
+  while (!(output_frame == f && symbol_index > symbol)) begin
+    if (cycle > due + 8) begin
+      fail($sformatf("symbolreset: symbol %0d of frame %s never came, no reset", symbol, f.id));
+      return;
+    end
+    @(negedge clk);
+  end
+  @(posedge clk);
+  #0.3;
+  core_reset_assert();
+  note($sformatf("core reset after symbol %0d of frame %s", symbol, f.id));
+  check_core_reset_errors();
+
+  repeat (5) @(posedge clk);
+  #(0.29 * period_ns);
+  rst_n = 1'b1;
+  queue_reset_reads("first cycles after rst_n");
+  wait_ahb_idle();
+  note("core reset done");
+endtask
+
 // A transfer that the case names is cut by a reset of one side, part of a
 // cycle after its address phase, so that the other side cannot have answered
-// yet. A read cut by a core reset must get ERROR; anything else is judged by
-// the case's next events.
+// yet. The core takes its reset three or four clk edges after rst_n falls, and
+// a read that it answers before then may return the register's old value, so
+// a read cut by a core reset gets ERROR or that value. Anything else is judged
+// by the case's next events.
 task automatic cut_transfer(bit core, bit write, logic [11:0] addr, logic [31:0] data, string origin);
   AhbOp cut;
 
   wait_ahb_idle();
-  cut = make_op(write, addr, data, core && !write ? CHECK_ERROR : CHECK_NONE);
+  if (core && !write && shadowed(addr))
+    cut = make_op(write, addr, shadow_value(addr), CHECK_CUT_READ);
+  else
+    cut = make_op(write, addr, data, core && !write ? CHECK_ERROR : CHECK_NONE);
   cut.origin = origin;
   ahb_queue.push_back(cut);
   while (!op_started(cut))

@@ -248,6 +248,7 @@ int cir_window = WINDOW_CLOSED;
 logic [3:0] window_seq = 4'h0;
 longint window_cycle = 0;
 int first_tap_waits = 0;
+longint reset_edges = 0;
 
 function automatic int seq_distance(logic [3:0] seq);
   return int'(4'(seq - window_seq));
@@ -258,14 +259,13 @@ always @(posedge clk) begin : stream_rules
 
   distance = seq_distance(cir_seq);
 
-  if (cycle >= 3) begin
-    if (!rst_n && (fr_ready || cir_ready || sym_valid))
-      fail($sformatf("core reset: fr_ready %b cir_ready %b sym_valid %b", fr_ready, cir_ready, sym_valid));
-    if (rst_n && !enable_requested && (fr_ready || cir_ready))
-      fail($sformatf("streams open before ENABLE: fr_ready %b cir_ready %b", fr_ready, cir_ready));
-    if (rst_n && cir_ready && cir_window == WINDOW_CLOSED)
-      fail("cir_ready high outside a frame's CIR window");
-  end
+  // From the fourth edge after rst_n falls, and until ENABLE is set again, the block
+  // takes nothing and gives nothing. Power-up counts as a reset from time zero.
+  if (!enable_requested && reset_edges >= 4 && (fr_ready || cir_ready || sym_valid))
+    fail($sformatf("fr_ready %b cir_ready %b sym_valid %b %0d clk edges into a core reset, before ENABLE",
+                   fr_ready, cir_ready, sym_valid, reset_edges));
+  if (rst_n && cir_ready && cir_window == WINDOW_CLOSED)
+    fail("cir_ready high outside a frame's CIR window");
 
   // The own or an older CIR's first tap is decided one or two cycles after it is offered.
   // Once the taps are final, a CIR that has not begun may wait for the next window.
@@ -279,7 +279,7 @@ always @(posedge clk) begin : stream_rules
     first_tap_waits = 0;
   end
 
-  if (!rst_n) begin
+  if (!rst_n && reset_edges >= 4) begin
     in_burst <= 1'b0;
     cir_window <= WINDOW_CLOSED;
   end else begin
@@ -309,12 +309,23 @@ always @(posedge clk) begin : stream_rules
       end
     end
   end
+
+  reset_edges++;
 end
 
-always @(negedge rst_n) begin
-  #0.001;
-  if (fr_ready || cir_ready || sym_valid)
-    fail($sformatf("core reset edge: fr_ready %b cir_ready %b sym_valid %b", fr_ready, cir_ready, sym_valid));
+always @(negedge rst_n)
+  reset_edges = 0;
+
+// The stream outputs change only at rising clk edges, a reset included.
+realtime clk_rise_time = 0.0;
+
+always @(posedge clk)
+  clk_rise_time = $realtime;
+
+always @(fr_ready or cir_ready or sym_valid) begin
+  if ($realtime > 0.0 && $realtime != clk_rise_time)
+    fail($sformatf("fr_ready %b cir_ready %b sym_valid %b changed %0.3f ns after a clk edge", fr_ready,
+                   cir_ready, sym_valid, $realtime - clk_rise_time));
 end
 
 // An offered tap is held, valid and data, until it is taken. A core reset may withdraw it.
