@@ -437,6 +437,26 @@ def bridge():
     run.read(fm.REGISTER_EPS)
     run.program(channels, EPS)
     run.read(0x154)
+
+    run.note("fabric reset 1 ns after the crossing takes a write of channel 2's SIG, while the bus "
+             "shows a write of channel 3's SIG")
+    for chan in range(5):
+        run.write(0x100 + 0x10 * chan, chan % 4)
+        run.write(0x104 + 0x10 * chan, 0x00A0B0C0 + chan)
+    old = run.block.read(0x124)
+    new = 0x5A5A0F02
+    run.events.append(f"cutwritebus 124 {new:08x} 134 c3c3f003")
+    run.events.append(f"readeither 124 {old:08x} {new:08x}")
+    run.write(0x124, new)
+    for chan in range(6):
+        run.read(0x100 + 0x10 * chan)
+        run.read(0x104 + 0x10 * chan)
+
+    run.note("a write, then a read, each the first transfer after a fabric reset")
+    run.block.write(0x144, 0x00000777)
+    run.events.append("firstwrite 144 00000777")
+    run.read(0x144)
+    run.events.append(f"firstread 104 {run.block.read(0x104):08x}")
     for burst in link.bursts([(0, 2, 1.0)] * 2):
         run.frame(5, burst, cir=link.cir(420), cir_delay=2400)
     return run

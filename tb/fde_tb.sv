@@ -82,6 +82,17 @@ module fde_tb;
   // The bus returns our slave's ready only in a data phase that belongs to it.
   assign hready = data_ours ? hreadyout : 1'b1;
 
+  // Another master's write, shown on the bus during a fabric reset
+  logic bus_other = 1'b0;
+  logic [11:0] other_addr = '0;
+  logic [31:0] other_data = '0;
+  wire bus_hsel = bus_other ? 1'b1 : hsel;
+  wire [11:0] bus_haddr = bus_other ? other_addr : haddr;
+  wire [1:0] bus_htrans = bus_other ? 2'b10 : htrans;
+  wire bus_hwrite = bus_other ? 1'b1 : hwrite;
+  wire [2:0] bus_hsize = bus_other ? 3'b010 : hsize;
+  wire [31:0] bus_hwdata = bus_other ? other_data : hwdata;
+
   // Scan
   wire [15:0] scan_out;
 
@@ -113,12 +124,12 @@ module fde_tb;
     .sym_chan(sym_chan),
     .sym_i(sym_i),
     .sym_q(sym_q),
-    .hsel(hsel),
-    .haddr(haddr),
-    .htrans(htrans),
-    .hwrite(hwrite),
-    .hsize(hsize),
-    .hwdata(hwdata),
+    .hsel(bus_hsel),
+    .haddr(bus_haddr),
+    .htrans(bus_htrans),
+    .hwrite(bus_hwrite),
+    .hsize(bus_hsize),
+    .hwdata(bus_hwdata),
     .hready(hready),
     .hrdata(hrdata),
     .hreadyout(hreadyout),

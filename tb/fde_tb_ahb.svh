@@ -13,6 +13,7 @@ class AhbOp;
   bit write = 1'b0;
   bit select = 1'b1;
   bit sequential = 1'b0;
+  bit after_reset = 1'b0;
   logic [11:0] addr = '0;
   logic [2:0] size = 3'b010;
   logic [31:0] data = '0;
@@ -34,6 +35,7 @@ bit address_select = 1'b0;
 bit error_first = 1'b0;
 int wait_states = 0;
 bit enable_requested = 1'b0;
+bit fabric_was_reset = 1'b0;
 
 // Register shadow, kept from OKAY writes
 logic [31:0] shadow_ctrl = '0;
@@ -174,8 +176,10 @@ function automatic void finish_op(AhbOp op, logic response, logic [31:0] read_da
       else if (read_data !== op.expected && read_data !== op.other)
         fail($sformatf("%s: read %08h, expected %08h or %08h", describe(op), read_data, op.expected,
                        op.other));
-      else
+      else begin
+        note($sformatf("%s: %08h", describe(op), read_data));
         set_shadow(op.addr, read_data);
+      end
     end
     default: ;
   endcase
@@ -225,6 +229,7 @@ always @(posedge hclk) begin : ahb_master
     data_ours <= 1'b0;
     hsel <= 1'b0;
     htrans <= 2'b00;
+    fabric_was_reset = 1'b1;
   end else if (hready) begin
     if (data_op != null)
       finish_op(data_op, hresp, hrdata);
@@ -238,6 +243,8 @@ always @(posedge hclk) begin : ahb_master
     wait_states = 0;
 
     // Address phase moves to the data phase
+    if (address_op != null && address_op.after_reset && data_ours)
+      fail($sformatf("%s: hready came from our slave, not the default slave", describe(address_op)));
     data_op = address_op;
     address_op = null;
     data_ours <= address_select;
@@ -252,6 +259,8 @@ always @(posedge hclk) begin : ahb_master
     present = ahb_queue.size() > 0;
     if (present) begin
       address_op = ahb_queue.pop_front();
+      if (address_op.after_reset && !fabric_was_reset)
+        fail($sformatf("%s: address phase not in the first cycle after hresetn rose", describe(address_op)));
       address_select = address_op.select;
       if (address_op.select && address_op.write && address_op.addr == 12'h000 &&
           address_op.size == 3'b010 && address_op.data[0] && address_op.check == CHECK_DECODE)
@@ -269,6 +278,7 @@ always @(posedge hclk) begin : ahb_master
       hwrite <= hcycle[1];
       hsize <= 3'b010;
     end
+    fabric_was_reset = 1'b0;
   end else begin
     // Wait state: an ERROR response's first cycle may come only once
     wait_states++;

@@ -200,6 +200,12 @@ task automatic run_events();
                    $sformatf("event %0d", k + 1));
     end else if (words[0] == "cutread" && count == 3 && (words[1] == "core" || words[1] == "fabric")) begin
       cut_transfer(words[1] == "core", 1'b0, 12'(parse_int(words[2], 1'b1)), 32'h0, $sformatf("event %0d", k + 1));
+    end else if (words[0] == "cutwritebus" && count == 5) begin
+      cut_write_bus(12'(parse_int(words[1], 1'b1)), 32'(parse_int(words[2], 1'b1)), 12'(parse_int(words[3], 1'b1)),
+                    32'(parse_int(words[4], 1'b1)), $sformatf("event %0d", k + 1));
+    end else if ((words[0] == "firstwrite" || words[0] == "firstread") && count == 3) begin
+      first_transfer(words[0] == "firstwrite", 12'(parse_int(words[1], 1'b1)), 32'(parse_int(words[2], 1'b1)),
+                     $sformatf("event %0d", k + 1));
     end else if (words[0] == "cir" && count == 3) begin
       queue_cir(words[1], parse_int(words[2], 1'b0));
     end else if (words[0] == "symbolreset" && count == 3) begin

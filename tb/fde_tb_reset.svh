@@ -172,6 +172,60 @@ task automatic cut_transfer(bit core, bit write, logic [11:0] addr, logic [31:0]
   end
 endtask
 
+// A write is cut by a fabric reset 1 ns after the edge that ends its first data-phase
+// cycle, where the slave holds address and data and the crossing's request rises. From
+// the fall until the last edge in reset the bus shows another master's write of
+// bus_data to bus_addr. The case's next events read the registers back.
+task automatic cut_write_bus(logic [11:0] addr, logic [31:0] data, logic [11:0] bus_addr, logic [31:0] bus_data,
+                             string origin);
+  AhbOp cut;
+
+  wait_ahb_idle();
+  cut = make_op(1'b1, addr, data, CHECK_NONE);
+  cut.origin = origin;
+  ahb_queue.push_back(cut);
+  while (!op_started(cut))
+    @(negedge hclk);
+  @(posedge hclk);
+  #1.0;
+  if (cut.done)
+    fail($sformatf("%s: answered at the end of its first data-phase cycle, the crossing was not used",
+                   describe(cut)));
+  hresetn = 1'b0;
+  other_addr = bus_addr;
+  other_data = bus_data;
+  bus_other = 1'b1;
+  note($sformatf("%s cut by a fabric reset, the bus shows a write of %08h to %03h", describe(cut), bus_data,
+                 bus_addr));
+  repeat (3) @(posedge hclk);
+  #0.1;
+  bus_other = 1'b0;
+  @(posedge hclk);
+  #0.2;
+  hresetn = 1'b1;
+endtask
+
+// A fabric reset with the bus idle, then a transfer whose address phase is in the first
+// hclk cycle after hresetn rises. No data phase is ours then, so hready comes from the
+// default slave, high, whatever hreadyout does.
+task automatic first_transfer(bit write, logic [11:0] addr, logic [31:0] data, string origin);
+  AhbOp op;
+
+  wait_ahb_idle();
+  @(posedge hclk);
+  #0.4;
+  hresetn = 1'b0;
+  repeat (4) @(posedge hclk);
+  op = make_op(write, addr, data);
+  op.after_reset = 1'b1;
+  op.origin = origin;
+  ahb_queue.push_back(op);
+  #0.2;
+  hresetn = 1'b1;
+  wait_op(op);
+  note($sformatf("%s, first after a fabric reset: %s", describe(op), response_name(op.error)));
+endtask
+
 // A register write or read is in flight when hresetn falls. The write is done
 // whole or not at all, the next read is not answered with the cut read's data,
 // and the core's registers keep their values.
