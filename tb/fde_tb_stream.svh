@@ -318,14 +318,24 @@ always @(negedge rst_n)
 
 // The stream outputs change only at rising clk edges, a reset included.
 realtime clk_rise_time = 0.0;
+logic [2:0] stream_outputs = '0;
 
 always @(posedge clk)
   clk_rise_time = $realtime;
 
-always @(fr_ready or cir_ready or sym_valid) begin
+always @(fr_ready or cir_ready or sym_valid) begin : edge_only
+  string changed;
+
+  changed = "";
+  if (stream_outputs[2] != fr_ready)
+    changed = {changed, fr_ready ? "fr_ready rose, " : "fr_ready fell, "};
+  if (stream_outputs[1] != cir_ready)
+    changed = {changed, cir_ready ? "cir_ready rose, " : "cir_ready fell, "};
+  if (stream_outputs[0] != sym_valid)
+    changed = {changed, sym_valid ? "sym_valid rose, " : "sym_valid fell, "};
   if ($realtime > 0.0 && $realtime != clk_rise_time)
-    fail($sformatf("fr_ready %b cir_ready %b sym_valid %b changed %0.3f ns after a clk edge", fr_ready,
-                   cir_ready, sym_valid, $realtime - clk_rise_time));
+    fail($sformatf("%s%0.3f ns after a clk edge", changed, $realtime - clk_rise_time));
+  stream_outputs = {fr_ready, cir_ready, sym_valid};
 end
 
 // An offered tap is held, valid and data, until it is taken. A core reset may withdraw it.
