@@ -37,8 +37,9 @@ module fde_tb;
 
   // Frame stream
   logic fr_valid = 1'b0;
-  logic [54:0] frame_word = '0;
+  logic [58:0] frame_word = '0;
   wire fr_ready;
+  wire [3:0] fr_seq = frame_word[58:55];
   wire fr_first = frame_word[54];
   wire fr_last = frame_word[53];
   wire [2:0] fr_chan = frame_word[52:50];
@@ -50,8 +51,9 @@ module fde_tb;
 
   // CIR stream
   logic cir_valid = 1'b0;
-  logic [25:0] cir_word = '0;
+  logic [29:0] cir_word = '0;
   wire cir_ready;
+  wire [3:0] cir_seq = cir_word[29:26];
   wire cir_first = cir_word[25];
   wire cir_last = cir_word[24];
   wire [11:0] cir_q = cir_word[23:12];
@@ -80,6 +82,17 @@ module fde_tb;
   // The bus returns our slave's ready only in a data phase that belongs to it.
   assign hready = data_ours ? hreadyout : 1'b1;
 
+  // Another master's write, shown on the bus during a fabric reset
+  logic bus_other = 1'b0;
+  logic [11:0] other_addr = '0;
+  logic [31:0] other_data = '0;
+  wire bus_hsel = bus_other ? 1'b1 : hsel;
+  wire [11:0] bus_haddr = bus_other ? other_addr : haddr;
+  wire [1:0] bus_htrans = bus_other ? 2'b10 : htrans;
+  wire bus_hwrite = bus_other ? 1'b1 : hwrite;
+  wire [2:0] bus_hsize = bus_other ? 3'b010 : hsize;
+  wire [31:0] bus_hwdata = bus_other ? other_data : hwdata;
+
   // Scan
   wire [15:0] scan_out;
 
@@ -94,6 +107,7 @@ module fde_tb;
     .fr_last(fr_last),
     .fr_chan(fr_chan),
     .fr_pn(fr_pn),
+    .fr_seq(fr_seq),
     .fr_i0(fr_i0),
     .fr_q0(fr_q0),
     .fr_i1(fr_i1),
@@ -102,6 +116,7 @@ module fde_tb;
     .cir_ready(cir_ready),
     .cir_first(cir_first),
     .cir_last(cir_last),
+    .cir_seq(cir_seq),
     .cir_i(cir_i),
     .cir_q(cir_q),
     .sym_valid(sym_valid),
@@ -109,12 +124,12 @@ module fde_tb;
     .sym_chan(sym_chan),
     .sym_i(sym_i),
     .sym_q(sym_q),
-    .hsel(hsel),
-    .haddr(haddr),
-    .htrans(htrans),
-    .hwrite(hwrite),
-    .hsize(hsize),
-    .hwdata(hwdata),
+    .hsel(bus_hsel),
+    .haddr(bus_haddr),
+    .htrans(bus_htrans),
+    .hwrite(bus_hwrite),
+    .hsize(bus_hsize),
+    .hwdata(bus_hwdata),
     .hready(hready),
     .hrdata(hrdata),
     .hreadyout(hreadyout),
