@@ -185,11 +185,12 @@ drops beats up to the next ``fr_first``. Taps wait until that frame's first beat
 those ahead of the next ``cir_first`` are dropped. AHB transfers during a core
 reset get an ERROR response.
 
-A fabric reset (``hresetn`` low) returns the AHB slave and its half of the crossing to idle
-from the first ``hclk`` edge at which it is low: from then on ``hreadyout`` is high and
-``hresp`` is OKAY until the reset ends, and a transfer in flight is dropped. The core keeps
-working and its registers keep their values. A transfer whose address phase
-falls in the first ``hclk`` cycle after ``hresetn`` rises is served.
+As AHB requires, every master drives IDLE while ``hresetn`` is low; the address and data lines
+may show anything. A fabric reset (``hresetn`` low) returns the AHB slave and its half of the
+crossing to idle from the first ``hclk`` edge at which it is low: from then on ``hreadyout`` is
+high and ``hresp`` is OKAY until the reset ends, and a transfer in flight is dropped. The core
+keeps working and its registers keep their values. A transfer whose address phase falls in the
+first ``hclk`` cycle after ``hresetn`` rises is served.
 
 The crossing's address, write-data and read-data holding registers have no reset and change
 only while both the request and the synchronized acknowledge are low. A reset on either side

@@ -82,13 +82,14 @@ module fde_tb;
   // The bus returns our slave's ready only in a data phase that belongs to it.
   assign hready = data_ours ? hreadyout : 1'b1;
 
-  // Another master's write, shown on the bus during a fabric reset
+  // Another master's address and data, shown on the bus during a fabric reset. AHB has
+  // every master drive IDLE in reset, so only the transfer type stays quiet.
   logic bus_other = 1'b0;
   logic [11:0] other_addr = '0;
   logic [31:0] other_data = '0;
   wire bus_hsel = bus_other ? 1'b1 : hsel;
   wire [11:0] bus_haddr = bus_other ? other_addr : haddr;
-  wire [1:0] bus_htrans = bus_other ? 2'b10 : htrans;
+  wire [1:0] bus_htrans = bus_other ? 2'b00 : htrans;
   wire bus_hwrite = bus_other ? 1'b1 : hwrite;
   wire [2:0] bus_hsize = bus_other ? 3'b010 : hsize;
   wire [31:0] bus_hwdata = bus_other ? other_data : hwdata;

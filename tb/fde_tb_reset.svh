@@ -174,8 +174,9 @@ endtask
 
 // A write is cut by a fabric reset 1 ns after the edge that ends its first data-phase
 // cycle, where the slave holds address and data and the crossing's request rises. From
-// the fall until the last edge in reset the bus shows another master's write of
-// bus_data to bus_addr. The case's next events read the registers back.
+// the fall until the last edge in reset the bus shows bus_addr and bus_data of another
+// write, with IDLE as AHB requires in reset. The case's next events read the registers
+// back.
 task automatic cut_write_bus(logic [11:0] addr, logic [31:0] data, logic [11:0] bus_addr, logic [31:0] bus_data,
                              string origin);
   AhbOp cut;
@@ -195,7 +196,7 @@ task automatic cut_write_bus(logic [11:0] addr, logic [31:0] data, logic [11:0] 
   other_addr = bus_addr;
   other_data = bus_data;
   bus_other = 1'b1;
-  note($sformatf("%s cut by a fabric reset, the bus shows a write of %08h to %03h", describe(cut), bus_data,
+  note($sformatf("%s cut by a fabric reset, the bus shows data %08h and address %03h", describe(cut), bus_data,
                  bus_addr));
   repeat (3) @(posedge hclk);
   #0.1;
