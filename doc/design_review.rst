@@ -23,9 +23,10 @@ its result on the current main branch.
      - high
      - H' is taken to the time domain, cut to the channel's L taps (h') and transformed back
        (H'') before the second equalization; 42 passes in place of 36.
-     - ``model/refinement.py``: refined EVM -24.4, -21.1 and -19.5 dB against -22.1, -19.9 and
-       -18.7 dB before, for PN420, PN595 and PN945; passes. The bench compares x' bit-exactly;
-       passes.
+     - ``model/refinement.py``: refined EVM -24.0 and -21.1 dB against -21.9 and -19.9 dB
+       before, for PN420 and PN595. Fails for PN945 since R14 doubled its padding's power:
+       -15.4 dB refined against -16.6 dB, listed as open. The bench compares x'
+       bit-exactly; passes.
    * - R2
      - Store C holds the previous frame's x' in all 3780 words, the CIR writes only L of them,
        and step 2 transforms h plus stale symbols.
@@ -53,8 +54,8 @@ its result on the current main branch.
        write in the first ``hclk`` cycle after ``hresetn`` rises is lost behind the release
        synchronizer.
      - high
-     - Ready and valid outputs gated by the asynchronously asserted reset; the first AHB
-       transfer after a fabric reset is served.
+     - Ready and valid outputs gated by the core reset, which is now registered (see R15);
+       the first AHB transfer after a fabric reset is served.
      - Bench run ``resets``, the bench's own cut transfers in every run, and the register
        bench; pass.
    * - R6
@@ -107,3 +108,68 @@ its result on the current main branch.
        least 14 um.
      - The floorplan check in CI: 26.4 um of rows south and 26.5 um north, channels of 19.7
        um and more; passes.
+
+Second review
+=============
+
+A second reading of the plan against the requirements found the cases below. Each was worked
+through the design as it stood, given a directed test, and fixed in the specification and the
+RTL where the test failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 6 30 34
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, state
+   * - R13
+     - A core reset in channel 0's burst before its CIR was sent. After ENABLE the front end
+       waits for channel 1's burst, channel 0's CIR arrives with a valid ``cir_first`` and is
+       taken for channel 1, and every later CIR is one frame late with no error raised.
+     - high
+     - Both streams carry a 4-bit burst sequence number (``fr_seq``, ``cir_seq``). A CIR
+       older than the frame is dropped, a newer one waits for its own frame.
+     - Bench run ``cir_sequence`` (this case, an older CIR inside a frame's window and a
+       frame whose CIR never comes); failed on the design before the fix, passes.
+   * - R14
+     - The PN amplitude was not defined, and the padding was rebuilt at the body's power in
+       every mode. DTMB sends PN420 and PN945 at twice that, so the rebuilt padding was 3 dB
+       short and left 0.414 of the body's RMS over the first L samples.
+     - high
+     - PN420 and PN945 chips are c(1 + j)2^9, PN595 chips c 2^9 on I; the rebuild maps its
+       sums to both rails by mode, and the test frames use the same figures.
+     - Every bench run (regenerated cases, bit-exact, with a frame of each PN mode that
+       subtracts a rebuilt padding) and ``model/padding_residue.py``; pass. The model's
+       refinement check now fails for PN945 (see the open items).
+   * - R15
+     - ``fr_ready``, ``cir_ready`` and ``sym_valid`` fell with the asynchronous ``rst_n``
+       at any time in the cycle, inside the setup and hold window of the neighbouring
+       blocks' flops.
+     - high
+     - ``rst_n`` is synchronized at both edges; the core reset and the port gating are
+       registers with one D, so the outputs change only on ``clk`` edges.
+     - Bench checks in every run (outputs change only at rising ``clk`` edges, low from the
+       fourth edge after ``rst_n`` falls) with resets falling 0.3 ns after an edge; failed
+       before the fix, pass.
+   * - R16
+     - A fabric reset 1 ns after a write enters the crossing. If the holding registers'
+       clock gates were forced open in reset, they would load the bus's address and data
+       while the core makes the access.
+     - medium
+     - Already handled: the holding registers load only when a transfer is launched, which
+       needs the fabric half out of reset and idle; no clock gate forced open in reset
+       drives them.
+     - Bench event ``cutwritebus`` in run ``bridge`` (another write's address and data on
+       the bus during the reset, every CFG and SIG read back); passes.
+   * - R17
+     - The first AHB access after a fabric reset, with ``hready`` from the default slave
+       rather than from our ``hreadyout``, ends its address phase while our slave is still
+       held by its reset synchronizer.
+     - medium
+     - Already handled: the slave takes an address phase during its synchronized reset and
+       keeps it, holding ``hreadyout`` low until it serves it.
+     - Bench events ``firstwrite`` and ``firstread`` in run ``bridge``, with ``hready``
+       driven apart from ``hreadyout``; pass.
