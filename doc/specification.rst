@@ -291,3 +291,244 @@ The input window closes at cycle 2,364, after the longest burst (2,363 beats). B
 are taken and dropped up to ``fr_last``. The frame's own CIR is taken from cycle 2 (its first tap
 is judged by sequence number first) up to cycle 13,890, before step 2 starts; taps later than
 that are dropped up to ``cir_last`` and counted as missing.
+
+
+Clocks and resets
+=================
+
+The block has two clocks, each with its own reset. The core clock ``clk`` runs the streams, the
+stores, the transform engine, the sequencer and the register file. The fabric clock ``hclk``
+runs the AHB-Lite slave and the fabric half of the register crossing, and has no phase relation
+to ``clk``. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip
+variation on cells and nets and 10% on the SRAM, whose only timing view is typical.
+
+======  =====  ============  =============  =================  ================
+clock   port   period, func  period, shift  setup uncertainty  hold uncertainty
+======  =====  ============  =============  =================  ================
+core    clk    882 ps        10 ns          26 ps              8 ps
+fabric  hclk   2.5 ns        10 ns          75 ps              8 ps
+======  =====  ============  =============  =================  ================
+
+The constraints have two modes, ``func`` and ``shift``, and both read the same port, derate and
+crossing constraints. In ``func`` the SDC holds ``scan_en`` low, which keeps every scan flop on
+its data input and leaves each clock gate to its own enable. In ``shift`` both clocks run at 10
+ns (100 MHz) and ``scan_en`` is free, so the scan inputs, the SI pins and the scan outputs are
+timed. The port budgets and loads are given in :doc:`integration`.
+
+Clock gates
+-----------
+
+The core's units are clocked through four ``fde_clkgate`` instances, each around the kit's
+latch-based ICG: the front end, the transform engine (with its kernel, equalizer and slicer
+lanes), the padding rebuild and the output. The sequencer drives their enables. The sequencer,
+the register file and the store wrapper run on ``clk`` itself, and the fabric domain has no
+gate. Each enable is ORed with the core reset, so a gate is open while the core is in reset and
+the gated flops take their synchronous reset. Without that, a gate that powers up closed would
+leave its unit unknown. The test enable of every gate is ``scan_en``, so every gate is open
+while the chains shift.
+
+Resets
+------
+
+ASAP7 has no scan flop with an asynchronous reset, so the design's flops have a synchronous
+reset or none, and each reset reaches them through registers of its own clock.
+
+``rst_n`` passes a two-flop ``fde_sync`` on ``clk`` (``u_core_rstsync``), whose output feeds two
+registers with the same D. ``core_rst_n`` resets the units and opens the clock gates.
+``port_rst_n`` gates ``fr_ready``, ``cir_ready`` and ``sym_valid``, and is a register of its own
+so that it can be placed near the ports, away from the core reset's tree. Both are plain ``clk``
+registers, so the core reset is synchronous at assertion and release, and the three stream
+outputs change only on ``clk`` edges. The edge at which the core enters and leaves reset, and
+what a reset does to frames, registers and the crossing, are given in :doc:`interface` (Resets).
+
+``hresetn`` clears the two flops of ``fde_rstsync`` (``u_fabric_rstsync``) at once, so the
+fabric half is in reset as soon as ``hresetn`` falls, and releases it at the second rising
+``hclk`` edge after ``hresetn`` rises. These two flops keep their asynchronous reset. They have
+no scan twin and stay off the chains.
+
+Crossing
+--------
+
+The AHB slave reaches the register file through ``fde_bridge``, a four-phase request and
+acknowledge. The fabric half loads the address, write data and write flag into holding registers
+and raises ``request``. The core half sees the synchronized request, makes one access, keeps the
+read data and error flag in its own holding registers and raises ``acknowledge``. Both halves
+then lower their flags in turn. A reset clears only its own side's flags, and that side stays
+idle until the other half has answered that it saw the reset and is idle too (``fabric_up``,
+``core_up`` and the two ``down_seen`` flags), so neither half can take a stale request or
+acknowledge. Every flag crosses through a two-flop ``fde_sync``. The holding registers change
+only while ``request`` and the synchronized ``acknowledge`` are both low, so they are stable
+whenever the other side reads them.
+
+The sign-off configuration (``signoff/fde.toml``) lists each crossing with its scheme. The
+bridge's flags and holding registers are in ``u_bridge``.
+
+===================================================  ============  ==========================
+signals                                              direction     scheme
+===================================================  ============  ==========================
+``rst_n``                                            port to clk   two-flop synchronizer
+``hresetn``                                          port to hclk  reset, released through
+                                                                   ``fde_rstsync``
+``request``, ``fabric_up``, ``core_down_seen``       hclk to clk   two-flop synchronizer
+``acknowledge``, ``core_up``, ``fabric_down_seen``   clk to hclk   two-flop synchronizer
+``hold_write``, ``hold_addr``, ``hold_wdata``        hclk to clk   qualified by the handshake
+``hold_error``, ``hold_rdata``                       clk to hclk   qualified by the handshake
+===================================================  ============  ==========================
+
+In the SDC, every path from a ``clk`` register to an ``hclk`` register, and back, is bounded to
+882 ps with ``set_max_delay -ignore_clock_latency`` and has no hold check, since the two clocks
+have no edge in common. One core period is the bound in both directions, so that the held data
+have settled well before the flag that qualifies them has passed its synchronizer. Only
+register-to-register paths are bounded. A bound from clock to clock would also catch
+``scan_en``, which is timed from ``clk`` into the ``hclk`` registers as well, and cut its 2 ns
+budget. The reset ports are treated the same way. ``rst_n`` reaches only the first stage of its
+synchronizer and is bounded to 882 ps, ``hresetn`` to 2.5 ns, and neither has a hold check.
+
+Clock tree
+----------
+
+Each clock gets its own tree, built without inverters from a ``BUFx24`` root with SLVT
+``BUFx12``, ``BUFx16f`` and ``BUFx24`` buffers to 30 ps of skew and 45 ps of slew, and routed on
+M4 to M7. The SRAM clock pins stay on the tree and are balanced with the registers. Hanging them
+on the nearest leaf of the ungated tree instead left the middle stores up to 190 um from a leaf
+and cost 11,000 hold buffers. The port budgets count from the mean clock arrival at the
+registers, so the constraints are read again once the tree exists. Repair then runs at both
+corners, and a second hold pass in ``shift`` mends the SI and SE pins, which ``func`` does not
+time. In run r04, on the design before its latest RTL changes, the ``clk`` tree reached the
+registers in 282 ps on average at SS (195 ps at FF) with 20 ps of skew, and the ``hclk`` tree in
+74 ps.
+
+Floorplan
+=========
+
+Data flows west to east, and so does the floorplan. Frames and impulse responses enter on the
+west edge, the nine macros stand upright in one band across the middle of the core, and the
+symbols leave on the east edge. ``flow/floorplan.tcl`` derives the whole floorplan from the
+synthesized netlist and ``flow/settings.tcl``, and the floorplan check in CI holds the placed
+design to it.
+
+Outline
+-------
+
+The core is sized for 54% starting utilization, counted as standard-cell plus macro area over
+the core area, at an aspect ratio of 1.65 (width over height). The nine macros take 9 x 20.33 x
+166.6 = 30,483 um2. The height is rounded up to whole rows (0.27 um) and the width to whole
+sites (0.054 um), and the die adds 2.16 um on every side. The height is never less than the
+macro band with its halos and row bands, 166.6 + 2 x (1.08 + 19) = 206.8 um. That floor binds
+only below about 7,600 um2 of cells, and below about 4,100 um2 the aspect ratio would fall under
+1.5. The script stops on an aspect ratio outside 1.5 to 1.8. For example, in run r02 the netlist
+gave a core of 361.6 x 219.5 um (aspect 1.647).
+
+Macro band and columns
+----------------------
+
+The band is centred in the core height, with its bottom edge on a multiple of 0.048 um so that
+the macro pins land on M4 tracks. It leaves at least 19 um of rows north and south beyond the
+1.08 um halo. The north band gives room to the AHB slave, the bridge and the register file near
+their pins, and both bands to the transform datapath over and under the macros. No unit is
+fenced in, so the placer is free to follow the data flow. Run r02 had 26.4 um of rows south and
+26.5 um north.
+
+From west to east the macros are P0, P1 and P2, then the pairs A0 A1, B0 B1 and C0 C1:
+
+====  ==========  ======================================================
+slot  pins face   next to
+====  ==========  ======================================================
+P0    west (R0)   the front end column
+P1    east (MY)   the P channel, facing P2
+P2    west (R0)   the P channel, facing P1
+A0    east (MY)   the A channel, facing A1
+A1    west (R0)   the A channel, facing A0
+B0    east (MY)   the B channel, facing B1
+B1    west (R0)   the B channel, facing B0
+C0    east (MY)   the C channel, facing C1
+C1    west (R0)   the C channel, facing C0, then the east column
+====  ==========  ======================================================
+
+Macros whose backs meet (P0 P1, P2 A0, A1 B0 and B1 C0) stand 0.216 um apart, three M4 pitches,
+which keeps their full M4 obstructions at the 72 nm spacing of wide metal. The width left over
+by the macros (core width minus 182.97 um) is shared out as 17% to the front end column, 11% to
+the P channel, 15% to the A channel, 19% to the B channel, 15% to the C channel and 23% to the
+east column, which holds the sequencer, the padding rebuild and the output. The transform
+datapath, bank muxes and equalizer lanes sit in the A, B and C channels and in the row bands
+above and below. Every channel must keep 14 um of rows between the halos, so that it still gets
+taps. The P channel is the narrowest and needs 14 + 2 x 1.08 = 16.16 um, so the script stops
+below a core width of about 330 um. Run r02 had columns of 30.4, 19.7, 26.8, 34.0, 26.8 and 41.1
+um.
+
+Every macro has a halo of 1.08 um (four rows) that keeps cells and taps out. In front of each
+pin edge, a soft blockage 4.32 um wide keeps global placement's logic away, so that repair can
+put hold buffers at the SRAM inputs. Taps are placed every 25 um, with end caps at the rows'
+ends.
+
+Pins
+----
+
+=====  =============================================================  =====  =====
+edge   ports                                                          pins   layer
+=====  =============================================================  =====  =====
+west   ``fr_*`` and ``cir_*``, within the middle 40% of the height    93     M4
+east   ``sym_*``                                                      33     M4
+north  the AHB-Lite port, ``hclk`` and ``hresetn``                    88     M5
+south  ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``      35     M5
+=====  =============================================================  =====  =====
+
+At mid height the west pins face the front end column directly. At r02's height the 93 west pins
+share about 88 um of edge.
+
+Routing layers
+--------------
+
+Signals are routed on M1 to M7. The router is given M2 to M7, since M1 holds the cells' own pins
+and the rails, and the clock trees use M4 to M7. M8 and M9 carry power only.
+
+Scan
+----
+
+There are 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``). Chains 0 to 14 shift
+on ``clk`` and chain 15 on ``hclk``. At the start of placement every DFFHQN and DFFLQN is
+swapped for the SDFH or SDFL of the same size and Vt, under the register's own name, so that
+equivalence and sign-off still pair it with the RTL. After the first global placement the chains
+are stitched by location. The ``clk`` flops are sorted west to east into 15 strips of equal
+count, and each chain climbs the west half of its strip and comes back down the east half, so
+that it starts and ends near the scan pins on the south edge. The ``hclk`` flops form chain 15
+in the same way. A synchronizer's first stage is stitched directly ahead of its second stage,
+and no chain ends on a first stage. Each chain begins and ends at an AND with ``scan_en``, so in
+functional mode ``scan_in`` reaches no SI pin and ``scan_out`` stays low, as in the RTL. In run
+r02, 17,383 flops were on the chains, 1,151 to 1,155 on each ``clk`` chain and 103 on chain 15.
+
+Power grid
+==========
+
+The grid is one mesh for VDD and VSS from the M1 and M2 rails up to the M9 straps, whose whole
+length forms the block's supply pins. M5 to M7 pass over the macros, whose obstructions stop at
+M4.
+
+=====  ==========  ==============  ===============  ==========
+layer  direction   width (um)      spacing (um)     pitch (um)
+=====  ==========  ==============  ===============  ==========
+M1     horizontal  0.018 (rails)   .                0.27 (rows)
+M2     horizontal  0.018 (rails)   .                0.27 (rows)
+M5     vertical    0.12            0.072            5.4
+M6     horizontal  0.288           0.096            10.8
+M7     vertical    0.544           0.16             21.6
+M8     horizontal  1.6             1.2              10.8
+M9     vertical    1.6             1.2              10.8
+=====  ==========  ==============  ===============  ==========
+
+The spacing is the gap between the VDD and VSS straps of a pair. The rails reach M5 through via
+stacks, and every pair of neighbouring layers from M5 up is joined where they cross. The default
+via arrays from M6 to M7 and from M8 to M9 break the deck's cut spacing, so those two
+connections use a wider cut pitch (0.078 and 0.114 um). The SRAMs' supply pins are M4 bars
+across the whole macro, and the M5 straps that pass over them take vias down. The M5 straps
+cover under 5% of the layer, which stays a signal layer.
+
+The static IR drop must stay within 2.5% of the supply on each rail (17.5 mV of the nominal 0.7
+V, which the analysis uses), with each macro taken at 2.5 mW, since the SRAM's views are
+abstract and typical only, so the figure is an estimate. A first routed layout with M5 at 10.8
+um and M8 and M9 at 43.2 um dropped 37 mV (5.3%) at the clock buffers in the north-east corner.
+Setting layer resistances to zero showed two main parts: the M5 to M7 straps, where the current
+ran up to 21.6 um along M7 to the next M8 strap, and the rails with their via stacks to M5,
+where the clock buffers are point loads on 18 nm rails. Halving the M5 pitch halves the rail
+between stacks, and M8 and M9 at 10.8 um leave no more than 5.4 um of M7 to the next M8 strap.
+The drop measured on this grid is recorded in ``runs/``.

@@ -1,0 +1,145 @@
+===========
+Integration
+===========
+
+The equalizer ``fde`` is handed to the receiver top as one flat hard block on ASAP7. It sits
+between the synchronizer and the PN correlator on its west side and the deinterleaver on its
+east side, and firmware reaches it over AHB-Lite from the north. It runs on the core clock
+``clk`` (882 ps) and the fabric clock ``hclk`` (2.5 ns), as described in :doc:`specification`
+(Clocks and resets). What the block does at its ports is specified in :doc:`interface`. The
+block is not signed off yet, and the open items stand in ``signoff/pending``.
+
+Views
+=====
+
+The views are built from a clean checkout with ``make gds``, which runs synthesis, floorplan,
+placement, clock tree and routing and then merges the GDS. ``make signoff`` runs the whole
+sign-off on the result. The layout views lie in ``build/flow/route/``, which is never committed.
+
+==================  =============================  ==============  ==============================
+view                file                           target          note
+==================  =============================  ==============  ==============================
+GDS                 ``fde_final.gds``              ``make gds``    SRAM cells empty
+routed netlist      ``fde_final.v``                ``make route``  chains stitched, fill and taps
+                                                                   as instances without pins
+DEF                 ``fde_final.def``              ``make route``
+SPEF                ``fde_final.spef``             ``make route``  the kit's one rule set
+SDC                 ``constraints/fde_func.sdc``,  checkout        both read ``fde_ports.sdc``
+                    ``constraints/fde_shift.sdc``
+LEF abstract        none                           none            not provided
+Liberty, SS and FF  none                           none            not provided
+==================  =============================  ==============  ==============================
+
+The Makefile has no target for the LEF abstract or for the SS and FF timing models, so neither
+is provided yet. Until they are, the top can time the block flat from the routed netlist and the
+SPEF. The GDS holds the standard cells' own layouts, but the kit's SRAM (``fakeram7_2048x39``)
+has no layout, so its nine instances refer to an empty cell of that name. The SDC files read the
+sign-off command's procedures for the mean clock arrival (see Port budgets below), so they run
+only where that command is installed.
+
+Pins and supplies
+=================
+
+The pins are placed on all four edges, as the specification lists them (Floorplan, Pins). Frame
+and impulse-response ports are on the west edge at mid height, symbols on the east edge, the
+AHB-Lite port with ``hclk`` and ``hresetn`` on the north edge, and ``clk``, ``rst_n`` and the
+scan ports on the south edge. West and east pins are on M4, north and south pins on M5. Their
+exact positions come from the pin placer and are read from the DEF. The die is the core plus
+2.16 um on each side, about 366 x 224 um for the core of run r02.
+
+VDD and VSS are pins only on M9. Each M9 strap of the grid is a pin over its whole length, north
+to south across the core. The straps are 1.6 um wide, VDD and VSS 1.2 um apart, one pair every
+10.8 um. M8 and M9 over the block carry its grid and no signals.
+
+Clocks
+======
+
+``clk`` and ``hclk`` are asynchronous to each other, and the block's crossing between them is
+its own. The block was closed with the uncertainties given in the specification (26 ps setup on
+``clk``, 75 ps on ``hclk``, 8 ps hold on both), so the jitter that the top's clocks bring must
+fit within them. In scan shift both clocks run at 10 ns.
+
+Each clock has its own tree inside the block, from its pin to the registers. The port budgets
+below count from the mean clock arrival at the block's registers, not from the clock pin. The
+top must therefore clock the neighbours' port registers at the block's insertion delay after the
+clock pin, or the difference comes out of the budgets. In run r04 that delay was 282 ps at SS
+and 195 ps at FF for ``clk`` and 74 ps at SS for ``hclk``. Later runs record theirs in
+``runs/``.
+
+Port budgets
+============
+
+The SDC sets the same budgets in both modes. Every input is assumed driven by a
+``BUFx2_ASAP7_75t_L``, and the minimum delays are zero, so the block meets hold on its own and
+the top must keep its neighbours' hold with the clocks balanced as above.
+
+==================================================  =====  =====  =========  ==========  =========
+ports                                               edge   clock  input max  output max  load (fF)
+==================================================  =====  =====  =========  ==========  =========
+``fr_*`` inputs, ``fr_ready``                       west   clk    310 ps     310 ps      4
+``cir_*`` inputs, ``cir_ready``                     west   clk    440 ps     440 ps      10
+``sym_*``                                           east   clk    .          350 ps      10
+AHB-Lite signals                                    north  hclk   1.1 ns     1.1 ns      10
+``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``  south  clk    2.0 ns     2.0 ns      10
+``scan_in[15]``, ``scan_out[15]``                   south  hclk   2.0 ns     2.0 ns      10
+==================================================  =====  =====  =========  ==========  =========
+
+For example, the synchronizer has 310 ps from its clock edge to the ``fr_*`` pins, including its
+clock-to-output delay and the wire. The block keeps the other 572 ps of the period, less the 26
+ps uncertainty and its flops' setup time. On the east side the block has its outputs valid 350
+ps before the next edge, and the deinterleaver's wire and setup must fit in those 350 ps. The
+scan ports are timed in shift mode only, since ``scan_en`` is low in functional mode and each
+chain's ends are gated by it. ``rst_n`` and ``hresetn`` are asynchronous and have no budget.
+
+Resets
+======
+
+``rst_n`` may be asserted and released at any time, since it is synchronized inside. It must
+stay low for at least five ``clk`` cycles with ``clk`` running, and at power-up the stream
+outputs are defined from the fourth ``clk`` edge of the reset. After a core reset the streams
+stay stalled until firmware sets ENABLE.
+
+``hresetn`` is asserted asynchronously and released through a synchronizer inside. It should be
+low over at least one rising ``hclk`` edge, since the slave's outputs return to idle at that
+edge. As AHB requires, every master must drive IDLE on ``htrans`` while ``hresetn`` is low.
+Either reset may be asserted alone, and :doc:`interface` (Resets) says what each does.
+
+Neighbours
+==========
+
+The blocks around ``fde`` must do the following, as :doc:`interface` specifies in its stream
+sections:
+
+- The synchronizer numbers its bursts on ``fr_seq`` modulo 16 in the order in which it sends
+  them, whatever their channel. It sends each burst without gaps, though ``fr_valid`` may drop
+  inside one, and waits on ``fr_ready`` between bursts.
+- The correlator gives each CIR the number of the burst that it was estimated from on
+  ``cir_seq``. It holds an offered first tap (valid and data) until it is taken, two cycles
+  after it is offered at the earliest, and never runs more than 7 bursts ahead of the frame
+  stream or 8 behind it. A frame's CIR must be complete by cycle 13,890 of that frame.
+- The deinterleaver takes 3,780 symbols a frame, one a cycle, with no handshake, the first one
+  at the edge 96,000 cycles after the edge that took the frame's first beat.
+- Firmware sets each channel's QAM mode and sigma^2 before the channel's frame begins, and sets
+  ENABLE after every core reset. Only 32-bit accesses are served.
+
+Scan
+====
+
+There are 16 chains. Chains 0 to 14 shift on ``clk`` and chain 15 on ``hclk``, both at 10 ns,
+with ``scan_en`` high. ``scan_en`` also opens every clock gate. The project's scan shift
+simulation holds ``rst_n`` and ``hresetn`` high while shifting, and the tester should do the
+same. In run r02 the ``clk`` chains held 1,151 to 1,155 flops each and chain 15 held 103, so a
+full load takes about 1,155 shift cycles (11.6 us at 100 MHz).
+
+Only shift is constrained. No capture-mode constraints, test patterns or scan description for a
+pattern generator are provided.
+
+Static IR drop
+==============
+
+The static IR drop limit is 2.5% of the supply on each rail, with 2.5 mW taken for each SRAM
+macro. The block is one flat level, so it takes the whole 2.5%. The sign-off analysis holds
+every M9 strap at the supply voltage over its whole length. The top must therefore feed the M9
+straps along their length, not only at their ends, and the drop of the chip's own grid up to the
+straps comes on top of the block's. The drop has not yet been measured on the grid that the
+specification describes, and the figures will be in ``runs/``.
