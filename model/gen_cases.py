@@ -299,6 +299,19 @@ def fullscale():
     silent = np.zeros(420, dtype=np.int64)
     run.frame(2, link_for(run.rng, 1).bursts([(0, 1, 1.0)])[0], cir=(silent, silent),
               cir_delay=2400)
+    run.note("silent CIR, sigma^2 = 0 and epsilon = 0: the first equalization divides by zero in")
+    run.note("every bin, its decisions are one constant point, and the estimate H' then divides")
+    run.note("by zero in every bin but bin 0")
+    run.write(0x130, 1)
+    run.write(0x134, 0)
+    run.write(fm.REGISTER_EPS, 0)
+    run.events.append(f"wait {SETTLE}")
+    _, steps = run.frame(3, link_for(run.rng, 1).bursts([(0, 1, 1.0)])[0],
+                         cir=(silent, silent), cir_delay=2400)
+    x_hat = np.asarray(steps["X_hat"][0]) + 1j * np.asarray(steps["X_hat"][1])
+    nonzero = np.count_nonzero(x_hat)
+    if nonzero == 0 or nonzero == x_hat.size:
+        raise SystemExit(f"the zero-division frame has {nonzero} nonzero bins of X^")
     return run
 
 
