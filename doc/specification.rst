@@ -509,7 +509,7 @@ layer  direction   width (um)      spacing (um)     pitch (um)
 =====  ==========  ==============  ===============  ==========
 M1     horizontal  0.018 (rails)   .                0.27 (rows)
 M2     horizontal  0.018 (rails)   .                0.27 (rows)
-M5     vertical    0.12            0.072            5.4
+M5     vertical    0.12            0.072            10.8
 M6     horizontal  0.288           0.096            10.8
 M7     vertical    0.544           0.16             21.6
 M8     horizontal  1.6             1.2              10.8
@@ -521,14 +521,19 @@ stacks, and every pair of neighbouring layers from M5 up is joined where they cr
 via arrays from M6 to M7 and from M8 to M9 break the deck's cut spacing, so those two
 connections use a wider cut pitch (0.078 and 0.114 um). The SRAMs' supply pins are M4 bars
 across the whole macro, and the M5 straps that pass over them take vias down. The M5 straps
-cover under 5% of the layer, which stays a signal layer.
+cover about 2% of the layer, which stays a signal layer.
 
 The static IR drop must stay within 2.5% of the supply on each rail (17.5 mV of the nominal 0.7
-V, which the analysis uses), with each macro taken at 2.5 mW, since the SRAM's views are
-abstract and typical only, so the figure is an estimate. A first routed layout with M5 at 10.8
-um and M8 and M9 at 43.2 um dropped 37 mV (5.3%) at the clock buffers in the north-east corner.
-Setting layer resistances to zero showed two main parts: the M5 to M7 straps, where the current
-ran up to 21.6 um along M7 to the next M8 strap, and the rails with their via stacks to M5,
-where the clock buffers are point loads on 18 nm rails. Halving the M5 pitch halves the rail
-between stacks, and M8 and M9 at 10.8 um leave no more than 5.4 um of M7 to the next M8 strap.
-The drop measured on this grid is recorded in ``runs/``.
+V, which the analysis uses). The sign-off adds 2.5 mW to each macro's own Liberty power, about
+5.7 mW a macro in the workload, and the SRAM's views are abstract and typical only, so the
+figure is an estimate.
+
+The layout of record r04, with M8 and M9 at 43.2 um, dropped 37 mV (5.3%), worst in the first row
+above the macro band. Two causes showed up. The SRAM grid's halo covered the first rail beside
+each macro, so pdngen left out that rail's via stacks over the macro's whole width, and the
+cells on it (a clock buffer among them) drew their current along up to 27 um of 18 nm rail. The
+SRAM grid's halo is therefore 0.5 um, inside the 1.08 um placement halo. Second, M8 and M9 at
+43.2 um left the current up to 21.6 um of M7 to travel to the next M8 strap; at 10.8 um that
+is 5.4 um. On r04's cells and power, the two changes gave 1.8%, against 3.5% for
+the M8 and M9 pitch alone and 2.7% for that and M5 at 5.4 um, which also overflowed global
+routing at the macro corners (record r06). The drop of the final layout is in ``runs/``.

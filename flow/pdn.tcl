@@ -27,7 +27,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # macros
 # The SRAMs' supply pins are M4 bars across the whole macro; the M5 straps of the core
 # grid pass over them and take vias down.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_cell -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_cell -halo [list $pdn_macro_halo $pdn_macro_halo $pdn_macro_halo $pdn_macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

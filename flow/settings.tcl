@@ -90,8 +90,11 @@ set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 0.513}
 set strap_m7 {width 0.544 spacing 0.16 pitch 21.6 offset 2.0}
-set strap_m8 {width 1.6 spacing 1.2 pitch 43.2 offset 4.0}
-set strap_m9 {width 1.6 spacing 1.2 pitch 43.2 offset 4.0}
+set strap_m8 {width 1.6 spacing 1.2 pitch 10.8 offset 4.0}
+set strap_m9 {width 1.6 spacing 1.2 pitch 10.8 offset 4.0}
+# The SRAM grid's halo stays inside the placement halo, so that the first rail beside a macro
+# keeps its vias up to M5; with the full halo those vias were left out along every macro edge.
+set pdn_macro_halo 0.5
 
 # scan
 set scan_chains 16
