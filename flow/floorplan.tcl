@@ -80,6 +80,15 @@ foreach {slot pattern side} $macro_slots {
         if {$gap - 2 * $macro_halo < $channel_min} {
             error "pin channel before $slot is $gap um wide"
         }
+
+        # Nets leave a pin channel at its two mouths, where global routing ran out of M2, so
+        # global placement keeps logic out of them.
+        set channel_left [expr {$x + $macro_halo}]
+        set channel_right [expr {$x + $gap - $macro_halo}]
+        set band_top [expr {$band_bottom + $macro_height}]
+        foreach mouth [list $band_bottom $band_top] {
+            create_blockage -region [list $channel_left [expr {$mouth - $channel_mouth_depth}] $channel_right [expr {$mouth + $channel_mouth_depth}]] -soft
+        }
         set x [expr {$x + $gap}]
         incr column
     }

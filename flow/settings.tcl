@@ -50,6 +50,7 @@ set aspect_limits {1.5 1.8}
 set core_margin 2.16
 set band_margin_min 19.0
 set channel_min 14.0
+set channel_mouth_depth 4.0
 set macro_halo 1.08
 set pin_room_width 4.32
 
