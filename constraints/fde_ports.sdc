@@ -11,7 +11,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_2048x39]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_2048x39]
 
 # drivers
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# A timing view for the top leaves the driver out, because the top times its own drivers and
+# the clock port's would otherwise sit in every arc of the view.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 # loads, west
 set_load 4 [get_ports fr_ready]
@@ -75,9 +79,11 @@ set_output_delay {*}$fabric -max 2000 [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[15]}]
 
 # resets
-# rst_n reaches only the first stage of its two-flop synchronizer. hresetn is asserted
-# without a clock and released through fde_rstsync. We bound both to one period of their
-# own clock and drop the hold check, which has no clock edge to refer to.
+# rst_n reaches only the D pin of its two-flop synchronizer's first stage, which a pin
+# without a clock would leave unconstrained, so it gets a zero input delay on clk. hresetn is
+# asserted without a clock and released through fde_rstsync. We bound both to one period of
+# their own clock and drop the hold check, which has no clock edge to refer to.
+set_input_delay {*}$core 0 [get_ports rst_n]
 set_max_delay 882 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
