@@ -1,4 +1,4 @@
-# rockfish-fde: synthesis, floorplan and placement of the fde block, and their checks
+# rockfish-fde: the fde block from RTL to GDS and its hand-off views, and their checks
 
 include tools/flow.mk
 
@@ -22,6 +22,7 @@ PLACE_KEY := $(call key,$(FLOORPLAN_KEY),flow/place.tcl flow/scan.tcl)
 CTS_KEY := $(call key,$(PLACE_KEY),flow/cts.tcl scripts/clock_report.tcl)
 ROUTE_KEY := $(call key,$(CTS_KEY),flow/route.tcl)
 GDS_KEY := $(call key,$(ROUTE_KEY),scripts/merge_gds.py)
+VIEWS_KEY := $(call key,$(ROUTE_KEY),flow/views.tcl)
 
 SYNTH_DONE = $(FLOW_DIR)/synth/done.$(SYNTH_KEY)
 FLOORPLAN_DONE = $(FLOW_DIR)/floorplan/done.$(FLOORPLAN_KEY)
@@ -29,6 +30,7 @@ PLACE_DONE = $(FLOW_DIR)/place/done.$(PLACE_KEY)
 CTS_DONE = $(FLOW_DIR)/cts/done.$(CTS_KEY)
 ROUTE_DONE = $(FLOW_DIR)/route/done.$(ROUTE_KEY)
 GDS_DONE = $(FLOW_DIR)/gds/done.$(GDS_KEY)
+VIEWS_DONE = $(FLOW_DIR)/views/done.$(VIEWS_KEY)
 
 PLACED_DEF = $(FLOW_DIR)/place/$(DESIGN)_placed.def
 FLOORPLAN_DEF = $(FLOW_DIR)/floorplan/$(DESIGN)_floorplan.def
@@ -38,7 +40,7 @@ ROUTED_GDS = $(FLOW_DIR)/route/$(DESIGN)_final.gds
 # The GDS merge takes its technology, LEFs and cell layouts from the flow settings.
 GDS_INPUTS = $(shell echo 'source flow/settings.tcl; puts "--lyt $$klayout_tech --lef [concat $$tech_lef $$cell_lefs $$macro_lefs] --gds $$cell_gds --allow-empty $$macro_cell"' | tclsh)
 
-.PHONY: ci function checks trial signoff synth floorplan place cts route gds early fpcheck fanout equiv image clean
+.PHONY: ci function checks trial signoff synth floorplan place cts route gds views early fpcheck fanout equiv image clean
 
 # continuous integration
 ci: function checks place fanout fpcheck early equiv
@@ -69,6 +71,7 @@ place: $(PLACE_DONE)
 cts: $(CTS_DONE)
 route: $(ROUTE_DONE)
 gds: $(GDS_DONE)
+views: $(VIEWS_DONE)
 
 $(SYNTH_DONE):
 	rm -rf $(FLOW_DIR)/synth
@@ -114,8 +117,18 @@ $(GDS_DONE): | $(ROUTE_DONE)
 		2>&1 | tee $(FLOW_DIR)/gds/gds.log
 	touch $@
 
+# Hand-off views: the abstract and the constraints, then a timing model for each corner
+$(VIEWS_DONE): | $(ROUTE_DONE)
+	rm -rf $(FLOW_DIR)/views
+	mkdir -p $(FLOW_DIR)/views
+	for corner in none slow fast; do \
+		VIEW_CORNER=$$corner $(PNR) flow/views.tcl 2>&1 | tee -a $(FLOW_DIR)/views/views.log || exit 1; \
+	done
+	! grep -E '$(PNR_FAILS)' $(FLOW_DIR)/views/views.log
+	touch $@
+
 # the whole sign-off on the routed design, then the project's own checks
-signoff: gds
+signoff: gds views
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j 4 || true
 	$(MAKE) checks fanout fpcheck
 	scripts/own_check.sh slvt scripts/slvt_share.sh $(FLOW_DIR)/route/$(DESIGN)_final.def
