@@ -24,6 +24,27 @@ module fde_mmse (
 
     integer i;
 
+    // bits base + 8 to base of a word shifted right by whole bytes
+    // A case rather than a part-select, so that the shift amount drives a small decoder and
+    // not the selects of a shifter.
+    function [8:0] byte_slice;
+        input [109:0] value;
+        input [2:0]   amount;
+        input integer base;
+        begin
+            case (amount)
+                3'd0: byte_slice = value[base +: 9];
+                3'd1: byte_slice = value[base + 8 +: 9];
+                3'd2: byte_slice = value[base + 16 +: 9];
+                3'd3: byte_slice = value[base + 24 +: 9];
+                3'd4: byte_slice = value[base + 32 +: 9];
+                3'd5: byte_slice = value[base + 40 +: 9];
+                3'd6: byte_slice = value[base + 48 +: 9];
+                default: byte_slice = value[base + 56 +: 9];
+            endcase
+        end
+    endfunction
+
     // valid pipeline
     reg [`FDE_MMSE_LATENCY-1:0] valid_pipe;
 
@@ -38,34 +59,37 @@ module fde_mmse (
     assign out_valid = valid_pipe[`FDE_MMSE_LATENCY-1];
 
     // rank 1: operands
-    // Each multiplier gets its own copy of its operands, which keeps every flop near 18 loads.
-    reg signed [17:0] rr_a;
-    reg signed [17:0] rr_b;
-    reg signed [17:0] ii_a;
-    reg signed [17:0] ii_b;
-    reg signed [17:0] ir_a;
-    reg signed [17:0] ir_b;
-    reg signed [17:0] ri_a;
-    reg signed [17:0] ri_b;
-    reg signed [17:0] square_re_a;
-    reg signed [17:0] square_re_b;
-    reg signed [17:0] square_im_a;
-    reg signed [17:0] square_im_b;
-    reg        [31:0] c_1;
+    // Each multiplier gets its own operands: a copy of the multiplicand for each digit of the
+    // multiplier and a copy of the multiplier for each third of the multiplicand.
+    reg [17:0] rr_a [0:2];
+    reg [17:0] rr_b [0:2];
+    reg [17:0] ii_a [0:2];
+    reg [17:0] ii_b [0:2];
+    reg [17:0] ir_a [0:2];
+    reg [17:0] ir_b [0:2];
+    reg [17:0] ri_a [0:2];
+    reg [17:0] ri_b [0:2];
+    reg [17:0] square_re_a [0:2];
+    reg [17:0] square_re_b [0:2];
+    reg [17:0] square_im_a [0:2];
+    reg [17:0] square_im_b [0:2];
+    reg [31:0] c_1;
 
     always @(posedge clk) begin
-        rr_a <= a_re;
-        rr_b <= b_re;
-        ii_a <= a_im;
-        ii_b <= b_im;
-        ir_a <= a_im;
-        ir_b <= b_re;
-        ri_a <= a_re;
-        ri_b <= b_im;
-        square_re_a <= b_re;
-        square_re_b <= b_re;
-        square_im_a <= b_im;
-        square_im_b <= b_im;
+        for (i = 0; i < 3; i = i + 1) begin
+            rr_a[i] <= a_re;
+            ii_a[i] <= a_im;
+            ir_a[i] <= a_im;
+            ri_a[i] <= a_re;
+            square_re_a[i] <= b_re;
+            square_im_a[i] <= b_im;
+            rr_b[i] <= b_re;
+            ii_b[i] <= b_im;
+            ir_b[i] <= b_re;
+            ri_b[i] <= b_im;
+            square_re_b[i] <= b_re;
+            square_im_b[i] <= b_im;
+        end
         c_1 <= c;
     end
 
@@ -79,43 +103,43 @@ module fde_mmse (
 
     fde_mmse_multiply multiply_rr (
         .clk          (clk),
-        .multiplicand (rr_a),
-        .multiplier   (rr_b),
+        .multiplicand ({rr_a[2], rr_a[1], rr_a[0]}),
+        .multiplier   ({rr_b[2], rr_b[1], rr_b[0]}),
         .product      (rr_3)
     );
 
     fde_mmse_multiply multiply_ii (
         .clk          (clk),
-        .multiplicand (ii_a),
-        .multiplier   (ii_b),
+        .multiplicand ({ii_a[2], ii_a[1], ii_a[0]}),
+        .multiplier   ({ii_b[2], ii_b[1], ii_b[0]}),
         .product      (ii_3)
     );
 
     fde_mmse_multiply multiply_ir (
         .clk          (clk),
-        .multiplicand (ir_a),
-        .multiplier   (ir_b),
+        .multiplicand ({ir_a[2], ir_a[1], ir_a[0]}),
+        .multiplier   ({ir_b[2], ir_b[1], ir_b[0]}),
         .product      (ir_3)
     );
 
     fde_mmse_multiply multiply_ri (
         .clk          (clk),
-        .multiplicand (ri_a),
-        .multiplier   (ri_b),
+        .multiplicand ({ri_a[2], ri_a[1], ri_a[0]}),
+        .multiplier   ({ri_b[2], ri_b[1], ri_b[0]}),
         .product      (ri_3)
     );
 
     fde_mmse_multiply multiply_square_re (
         .clk          (clk),
-        .multiplicand (square_re_a),
-        .multiplier   (square_re_b),
+        .multiplicand ({square_re_a[2], square_re_a[1], square_re_a[0]}),
+        .multiplier   ({square_re_b[2], square_re_b[1], square_re_b[0]}),
         .product      (square_re_3)
     );
 
     fde_mmse_multiply multiply_square_im (
         .clk          (clk),
-        .multiplicand (square_im_a),
-        .multiplier   (square_im_b),
+        .multiplicand ({square_im_a[2], square_im_a[1], square_im_a[0]}),
+        .multiplier   ({square_im_b[2], square_im_b[1], square_im_b[0]}),
         .product      (square_im_3)
     );
 
@@ -252,43 +276,45 @@ module fde_mmse (
     end
 
     // rank 23: R = rnd(Q, 1), zero when D = 0
-    // Four copies, one for each half of P re and P im.
+    // Six copies for each of P re and P im, one for each sixth of P.
     wire [15:0] recip;
+    wire [15:0] recip_or_zero;
 
     assign recip = {2'b01, quotient_22[14:1]} + {15'd0, quotient_22[0]};
+    assign recip_or_zero = zero_delay[SHIFT_DELAY-1] ? 16'd0 : recip;
 
-    reg [15:0] recip_re_low;
-    reg [15:0] recip_re_high;
-    reg [15:0] recip_im_low;
-    reg [15:0] recip_im_high;
+    reg [15:0] recip_re [0:5];
+    reg [15:0] recip_im [0:5];
     reg [5:0]  shift_23;
 
     always @(posedge clk) begin
-        if (zero_delay[SHIFT_DELAY-1]) begin
-            recip_re_low <= 16'd0;
-            recip_re_high <= 16'd0;
-            recip_im_low <= 16'd0;
-            recip_im_high <= 16'd0;
-        end else begin
-            recip_re_low <= recip;
-            recip_re_high <= recip;
-            recip_im_low <= recip;
-            recip_im_high <= recip;
+        for (i = 0; i < 6; i = i + 1) begin
+            recip_re[i] <= recip_or_zero;
+            recip_im[i] <= recip_or_zero;
         end
         shift_23 <= shift_delay[SHIFT_DELAY-1];
     end
 
     // ranks 5 to 23: P waits for R
-    reg signed [36:0] pr_delay [0:PRODUCT_DELAY-1];
-    reg signed [36:0] pi_delay [0:PRODUCT_DELAY-1];
+    // Rank 23 holds two copies of P, one for each byte of R.
+    reg signed [36:0] pr_delay [0:PRODUCT_DELAY-2];
+    reg signed [36:0] pi_delay [0:PRODUCT_DELAY-2];
+    reg signed [36:0] pr_bottom_23;
+    reg signed [36:0] pr_top_23;
+    reg signed [36:0] pi_bottom_23;
+    reg signed [36:0] pi_top_23;
 
     always @(posedge clk) begin
         pr_delay[0] <= pr_4;
         pi_delay[0] <= pi_4;
-        for (i = 1; i < PRODUCT_DELAY; i = i + 1) begin
+        for (i = 1; i < PRODUCT_DELAY - 1; i = i + 1) begin
             pr_delay[i] <= pr_delay[i-1];
             pi_delay[i] <= pi_delay[i-1];
         end
+        pr_bottom_23 <= pr_delay[PRODUCT_DELAY-2];
+        pr_top_23 <= pr_delay[PRODUCT_DELAY-2];
+        pi_bottom_23 <= pi_delay[PRODUCT_DELAY-2];
+        pi_top_23 <= pi_delay[PRODUCT_DELAY-2];
     end
 
     // ranks 24 and 25: v = P R
@@ -296,45 +322,45 @@ module fde_mmse (
     wire signed [53:0] im_25;
 
     fde_mmse_scale scale_re (
-        .clk        (clk),
-        .value      (pr_delay[PRODUCT_DELAY-1]),
-        .recip_low  (recip_re_low),
-        .recip_high (recip_re_high),
-        .product    (re_25)
+        .clk          (clk),
+        .value_bottom (pr_bottom_23),
+        .value_top    (pr_top_23),
+        .recip        ({recip_re[5], recip_re[4], recip_re[3], recip_re[2], recip_re[1], recip_re[0]}),
+        .product      (re_25)
     );
 
     fde_mmse_scale scale_im (
-        .clk        (clk),
-        .value      (pi_delay[PRODUCT_DELAY-1]),
-        .recip_low  (recip_im_low),
-        .recip_high (recip_im_high),
-        .product    (im_25)
+        .clk          (clk),
+        .value_bottom (pi_bottom_23),
+        .value_top    (pi_top_23),
+        .recip        ({recip_im[5], recip_im[4], recip_im[3], recip_im[2], recip_im[1], recip_im[0]}),
+        .product      (im_25)
     );
 
+    // The byte shift has a copy for each ninth of v (copy k gives bits 9k + 8 to 9k) and one
+    // for the zero test.
     reg       re_negative_24;
     reg       im_negative_24;
     reg       re_negative_25;
     reg       im_negative_25;
     reg [5:0] shift_24;
-    reg [2:0] coarse_re_low_25;
-    reg [2:0] coarse_re_high_25;
+    reg [2:0] coarse_re_25 [0:5];
+    reg [2:0] coarse_im_25 [0:5];
     reg [2:0] coarse_re_zero_25;
-    reg [2:0] coarse_im_low_25;
-    reg [2:0] coarse_im_high_25;
     reg [2:0] coarse_im_zero_25;
     reg [2:0] fine_25;
 
     always @(posedge clk) begin
-        re_negative_24 <= pr_delay[PRODUCT_DELAY-1][36];
-        im_negative_24 <= pi_delay[PRODUCT_DELAY-1][36];
+        re_negative_24 <= pr_bottom_23[36];
+        im_negative_24 <= pi_bottom_23[36];
         re_negative_25 <= re_negative_24;
         im_negative_25 <= im_negative_24;
         shift_24 <= shift_23;
-        coarse_re_low_25 <= shift_24[5:3];
-        coarse_re_high_25 <= shift_24[5:3];
+        for (i = 0; i < 6; i = i + 1) begin
+            coarse_re_25[i] <= shift_24[5:3];
+            coarse_im_25[i] <= shift_24[5:3];
+        end
         coarse_re_zero_25 <= shift_24[5:3];
-        coarse_im_low_25 <= shift_24[5:3];
-        coarse_im_high_25 <= shift_24[5:3];
         coarse_im_zero_25 <= shift_24[5:3];
         fine_25 <= shift_24[2:0];
     end
@@ -367,31 +393,43 @@ module fde_mmse (
     reg        im_coarse_zero_26;
     reg        re_negative_26;
     reg        im_negative_26;
-    reg [2:0]  fine_re_low_26;
+    reg [2:0]  fine_re_26 [0:3];
     reg [2:0]  fine_re_range_26;
     reg [2:0]  fine_re_zero_26;
-    reg [2:0]  fine_im_low_26;
+    reg [2:0]  fine_im_26 [0:3];
     reg [2:0]  fine_im_range_26;
     reg [2:0]  fine_im_zero_26;
 
     always @(posedge clk) begin
-        re_26[25:0] <= re_extended_25[{1'b0, coarse_re_low_25, 3'b000} +: 26];
-        re_26[53:26] <= re_extended_25[({1'b0, coarse_re_high_25, 3'b000} + 7'd26) +: 28];
-        im_26[25:0] <= im_extended_25[{1'b0, coarse_im_low_25, 3'b000} +: 26];
-        im_26[53:26] <= im_extended_25[({1'b0, coarse_im_high_25, 3'b000} + 7'd26) +: 28];
+        re_26[8:0] <= byte_slice(re_extended_25, coarse_re_25[0], 0);
+        re_26[17:9] <= byte_slice(re_extended_25, coarse_re_25[1], 9);
+        re_26[26:18] <= byte_slice(re_extended_25, coarse_re_25[2], 18);
+        re_26[35:27] <= byte_slice(re_extended_25, coarse_re_25[3], 27);
+        re_26[44:36] <= byte_slice(re_extended_25, coarse_re_25[4], 36);
+        re_26[53:45] <= byte_slice(re_extended_25, coarse_re_25[5], 45);
+        im_26[8:0] <= byte_slice(im_extended_25, coarse_im_25[0], 0);
+        im_26[17:9] <= byte_slice(im_extended_25, coarse_im_25[1], 9);
+        im_26[26:18] <= byte_slice(im_extended_25, coarse_im_25[2], 18);
+        im_26[35:27] <= byte_slice(im_extended_25, coarse_im_25[3], 27);
+        im_26[44:36] <= byte_slice(im_extended_25, coarse_im_25[4], 36);
+        im_26[53:45] <= byte_slice(im_extended_25, coarse_im_25[5], 45);
         re_coarse_zero_26 <= re_low_bytes_zero[coarse_re_zero_25];
         im_coarse_zero_26 <= im_low_bytes_zero[coarse_im_zero_25];
         re_negative_26 <= re_negative_25;
         im_negative_26 <= im_negative_25;
-        fine_re_low_26 <= fine_25;
+        for (i = 0; i < 4; i = i + 1) begin
+            fine_re_26[i] <= fine_25;
+            fine_im_26[i] <= fine_25;
+        end
         fine_re_range_26 <= fine_25;
         fine_re_zero_26 <= fine_25;
-        fine_im_low_26 <= fine_25;
         fine_im_range_26 <= fine_25;
         fine_im_zero_26 <= fine_25;
     end
 
     // rank 27: shift right by the remaining bits, t = v >>> e
+    // The bit shift has a copy for each quarter of t (bits 4:0, 9:5, 14:10 and 18:15), one
+    // for the range test and one for the increment.
     // We keep the low 19 bits of t, whether the bits above them are all sign, and the rounding
     // increment. The bits above are y[53:18 + f], so we test every f and pick one.
     wire [60:0] re_extended_26;
@@ -443,8 +481,14 @@ module fde_mmse (
     reg        im_increment_27;
 
     always @(posedge clk) begin
-        re_27 <= re_extended_26[{3'b000, fine_re_low_26} +: 19];
-        im_27 <= im_extended_26[{3'b000, fine_im_low_26} +: 19];
+        re_27[4:0] <= re_extended_26[{3'b000, fine_re_26[0]} +: 5];
+        re_27[9:5] <= re_extended_26[({3'b000, fine_re_26[1]} + 6'd5) +: 5];
+        re_27[14:10] <= re_extended_26[({3'b000, fine_re_26[2]} + 6'd10) +: 5];
+        re_27[18:15] <= re_extended_26[({3'b000, fine_re_26[3]} + 6'd15) +: 4];
+        im_27[4:0] <= im_extended_26[{3'b000, fine_im_26[0]} +: 5];
+        im_27[9:5] <= im_extended_26[({3'b000, fine_im_26[1]} + 6'd5) +: 5];
+        im_27[14:10] <= im_extended_26[({3'b000, fine_im_26[2]} + 6'd10) +: 5];
+        im_27[18:15] <= im_extended_26[({3'b000, fine_im_26[3]} + 6'd15) +: 4];
         re_in_range_27 <= re_upper_ones[fine_re_range_26] | re_upper_zeros[fine_re_range_26];
         im_in_range_27 <= im_upper_ones[fine_im_range_26] | im_upper_zeros[fine_im_range_26];
         re_sign_27 <= re_26[53];

@@ -1,23 +1,41 @@
 // P times R in two ranks: four 19 x 8 partial products, then their sum.
 module fde_mmse_scale (
     input  wire               clk,
-    input  wire signed [36:0] value,
-    input  wire        [15:0] recip_low,
-    input  wire        [15:0] recip_high,
+    input  wire signed [36:0] value_bottom,
+    input  wire signed [36:0] value_top,
+    input  wire        [95:0] recip,
     output reg  signed [53:0] product
 );
 
-    // value = high 2^19 + low, with a copy of the reciprocal for each half
+    // value = high 2^19 + low
+    // The value comes as two equal copies, one for each byte of the reciprocal, and the
+    // reciprocal as six, one for each third of each half of the value (bits 6:0, 12:7, 18:13,
+    // 24:19, 30:25 and 36:31, first copy in bits 15:0).
+    wire [15:0] recip_low_bottom = recip[15:0];
+    wire [15:0] recip_low_middle = recip[31:16];
+    wire [15:0] recip_low_top = recip[47:32];
+    wire [15:0] recip_high_bottom = recip[63:48];
+    wire [15:0] recip_high_middle = recip[79:64];
+    wire [15:0] recip_high_top = recip[95:80];
+
     reg        [26:0] low_by_bottom;
     reg        [26:0] low_by_top;
     reg signed [26:0] high_by_bottom;
     reg signed [26:0] high_by_top;
 
     always @(posedge clk) begin
-        low_by_bottom <= value[18:0] * recip_low[7:0];
-        low_by_top <= value[18:0] * recip_low[15:8];
-        high_by_bottom <= $signed(value[36:19]) * $signed({1'b0, recip_high[7:0]});
-        high_by_top <= $signed(value[36:19]) * $signed({1'b0, recip_high[15:8]});
+        low_by_bottom <= value_bottom[6:0] * recip_low_bottom[7:0]
+                       + (value_bottom[12:7] * recip_low_middle[7:0] << 7)
+                       + (value_bottom[18:13] * recip_low_top[7:0] << 13);
+        low_by_top <= value_top[6:0] * recip_low_bottom[15:8]
+                    + (value_top[12:7] * recip_low_middle[15:8] << 7)
+                    + (value_top[18:13] * recip_low_top[15:8] << 13);
+        high_by_bottom <= $signed({1'b0, value_bottom[24:19]}) * $signed({1'b0, recip_high_bottom[7:0]})
+                        + ($signed({1'b0, value_bottom[30:25]}) * $signed({1'b0, recip_high_middle[7:0]}) <<< 6)
+                        + ($signed(value_bottom[36:31]) * $signed({1'b0, recip_high_top[7:0]}) <<< 12);
+        high_by_top <= $signed({1'b0, value_top[24:19]}) * $signed({1'b0, recip_high_bottom[15:8]})
+                     + ($signed({1'b0, value_top[30:25]}) * $signed({1'b0, recip_high_middle[15:8]}) <<< 6)
+                     + ($signed(value_top[36:31]) * $signed({1'b0, recip_high_top[15:8]}) <<< 12);
     end
 
     always @(posedge clk) begin
