@@ -14,7 +14,10 @@ module fde_kernel #(
     input  wire [1:0]  shift,
     input  wire        in_valid,
     input  wire [2:0]  in_position,
-    input  wire [4:0]  in_twiddle,
+    input  wire [4:0]  in_twiddle_cos_low,
+    input  wire [4:0]  in_twiddle_cos_high,
+    input  wire [4:0]  in_twiddle_sin_low,
+    input  wire [4:0]  in_twiddle_sin_high,
     input  wire [35:0] in_data,
     output wire        out_ahead,
     output wire        out_next,
@@ -91,22 +94,47 @@ module fde_kernel #(
         end
     endfunction
 
+    // operand times a 7-bit digit of a constant, as three products at bits 7 and 13 of the
+    // operand, each with its own copy of the digit
+    function signed [25:0] split_product;
+        input signed [18:0] operand;
+        input signed [7:0]  digit_bottom;
+        input signed [7:0]  digit_middle;
+        input signed [7:0]  digit_top;
+        begin
+            split_product = $signed({1'b0, operand[6:0]}) * digit_bottom
+                          + ($signed({1'b0, operand[12:7]}) * digit_middle <<< 7)
+                          + ($signed(operand[18:13]) * digit_top <<< 13);
+        end
+    endfunction
+
     // pass settings
-    // The wide selects get one copy per group of about twenty bits.
-    reg [1:0] radix_control;
-    reg [11:0] twiddle_route;
-    reg [1:0] point_route;
-    reg       inverse_control;
-    reg [1:0] shift_re;
-    reg [1:0] shift_im;
+    // The wide selects are copied so that no copy drives more than about 24 loads after
+    // placement: twiddle_route has one bit per quarter of an operand and per constant digit,
+    // point_route one per third of a part, and inverse_control one per quarter of each
+    // twiddled part and one for the negate flags.
+    reg [1:0]  radix_control;
+    reg [23:0] twiddle_route;
+    reg [5:0]  point_route;
+    reg [8:0]  inverse_control;
+    reg [1:0]  shift_re_low;
+    reg [1:0]  shift_re_middle;
+    reg [1:0]  shift_re_high;
+    reg [1:0]  shift_im_low;
+    reg [1:0]  shift_im_middle;
+    reg [1:0]  shift_im_high;
 
     always @(posedge clk) begin
         radix_control <= radix;
-        twiddle_route <= {12{radix == RADIX3}};
-        point_route <= {2{radix == RADIX3}};
-        inverse_control <= inverse;
-        shift_re <= shift;
-        shift_im <= shift;
+        twiddle_route <= {24{radix == RADIX3}};
+        point_route <= {6{radix == RADIX3}};
+        inverse_control <= {9{inverse}};
+        shift_re_low <= shift;
+        shift_re_middle <= shift;
+        shift_re_high <= shift;
+        shift_im_low <= shift;
+        shift_im_middle <= shift;
+        shift_im_high <= shift;
     end
 
     wire odd_radix = radix_control != RADIX4;
@@ -127,14 +155,39 @@ module fde_kernel #(
     wire signed [17:0] in_im = in_data[35:18];
 
     // twiddle constants of the arriving point
-    wire signed [13:0] twiddle_cos;
-    wire signed [13:0] twiddle_sin;
+    // Each digit of each table has its own copy of the exponent.
+    wire signed [13:0] cosine_low;
+    wire signed [13:0] cosine_high;
+    wire signed [13:0] sine_low;
+    wire signed [13:0] sine_high;
 
-    fde_twiddle u_twiddle (
-        .exponent (in_twiddle),
-        .cosine   (twiddle_cos),
-        .sine     (twiddle_sin)
+    fde_twiddle u_twiddle_cos_low (
+        .exponent (in_twiddle_cos_low),
+        .cosine   (cosine_low),
+        .sine     ()
     );
+
+    fde_twiddle u_twiddle_cos_high (
+        .exponent (in_twiddle_cos_high),
+        .cosine   (cosine_high),
+        .sine     ()
+    );
+
+    wire signed [13:0] twiddle_cos = {cosine_high[13:7], cosine_low[6:0]};
+
+    fde_twiddle u_twiddle_sin_low (
+        .exponent (in_twiddle_sin_low),
+        .cosine   (),
+        .sine     (sine_low)
+    );
+
+    fde_twiddle u_twiddle_sin_high (
+        .exponent (in_twiddle_sin_high),
+        .cosine   (),
+        .sine     (sine_high)
+    );
+
+    wire signed [13:0] twiddle_sin = {sine_high[13:7], sine_low[6:0]};
 
     // twiddle tags
     reg       twiddle1_valid;
@@ -162,10 +215,15 @@ module fde_kernel #(
     // point at the pair stage, twiddled in radix-3 passes
     reg               point_valid;
     reg        [2:0]  point_position;
+    reg        [2:0]  operand_position;
+    reg               turn_position;
     reg signed [17:0] point_re;
     reg signed [17:0] point_im;
     reg signed [31:0] twiddled_re;
     reg signed [31:0] twiddled_im;
+
+    wire [17:0] rounded_re = round_twiddle(twiddled_re);
+    wire [17:0] rounded_im = round_twiddle(twiddled_im);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -176,8 +234,14 @@ module fde_kernel #(
             point_valid <= in_valid;
         end
         point_position <= (radix_control == RADIX3) ? twiddle3_position : in_position;
-        point_re <= point_route[0] ? round_twiddle(twiddled_re) : in_re;
-        point_im <= point_route[1] ? round_twiddle(twiddled_im) : in_im;
+        operand_position <= (radix_control == RADIX3) ? twiddle3_position : in_position;
+        turn_position <= (radix_control == RADIX3) ? twiddle3_position[0] : in_position[0];
+        point_re[5:0] <= point_route[0] ? rounded_re[5:0] : in_re[5:0];
+        point_re[11:6] <= point_route[1] ? rounded_re[11:6] : in_re[11:6];
+        point_re[17:12] <= point_route[2] ? rounded_re[17:12] : in_re[17:12];
+        point_im[5:0] <= point_route[3] ? rounded_im[5:0] : in_im[5:0];
+        point_im[11:6] <= point_route[4] ? rounded_im[11:6] : in_im[11:6];
+        point_im[17:12] <= point_route[5] ? rounded_im[17:12] : in_im[17:12];
     end
 
     // pair stage
@@ -224,7 +288,9 @@ module fde_kernel #(
 
     // slot tags: A carries u and the cosines, B carries v and the sines, Z point 0, F a
     // radix-4 point
+    // The operand muxes take their own copy of slot_a.
     reg       slot_a;
+    reg       operand_slot_a;
     reg       slot_b;
     reg       slot_z;
     reg       slot_f;
@@ -238,12 +304,14 @@ module fde_kernel #(
     always @(posedge clk) begin
         if (!rst_n) begin
             slot_a <= 1'b0;
+            operand_slot_a <= 1'b0;
             slot_b <= 1'b0;
             slot_z <= 1'b0;
             slot_f <= 1'b0;
             zero_ready <= 1'b0;
         end else begin
             slot_a <= point_odd;
+            operand_slot_a <= point_odd;
             slot_b <= slot_a;
             slot_z <= zero_ready;
             slot_f <= point_radix4;
@@ -264,7 +332,15 @@ module fde_kernel #(
     wire signed [13:0] dft3_cos;
     wire signed [13:0] dft3_sin;
 
-    wire [1:0] constant_pair = point_odd ? point_pair : slot_pair;
+    // The constants and operands decode their own copy of the position, and the radix-4
+    // turns of the operands yet another copy of its bit 0.
+    wire operand_odd = point_valid & odd_radix & operand_position[0];
+    wire [1:0] operand_pair = operand_position[2:1] + 2'd1;
+    wire operand_point = (LANE == 0) ? turn_position : ~turn_position;
+    wire operand_turn1 = (LANE == 0) ? 1'b0 : operand_point;
+    wire operand_turn2 = (LANE == 0) ? operand_point : 1'b0;
+
+    wire [1:0] constant_pair = operand_odd ? operand_pair : slot_pair;
 
     fde_kernel_constant #(
         .MULTIPLIER (1)
@@ -294,37 +370,27 @@ module fde_kernel #(
     );
 
     // operands
-    // Each multiplier pair j takes (re, im) of its operand times one constant, which is kept
-    // twice to halve the load on its flops. In radix-3 passes pairs 2 and 3 take the arriving
-    // point, as (re, im) and (im, re), times the twiddle cosine and sine.
+    // Multiplier pair j takes (re, im) of its operand times one constant, which is the same
+    // for re and im. In radix-3 passes pairs 2 and 3 take the arriving point, as (re, im) and
+    // (im, re), times the twiddle cosine and sine. Products 0 to 5 are 1 re, 1 im, 2 re, 2 im,
+    // 3 re and 3 im.
     localparam signed [13:0] UNIT = 14'sd4096;
-
-    reg signed [18:0] operand1_re;
-    reg signed [18:0] operand1_im;
-    reg signed [13:0] constant1_re;
-    reg signed [13:0] constant1_im;
-    reg signed [18:0] operand2_re;
-    reg signed [18:0] operand2_im;
-    reg signed [13:0] constant2_re;
-    reg signed [13:0] constant2_im;
-    reg signed [18:0] operand3_re;
-    reg signed [18:0] operand3_im;
-    reg signed [13:0] constant3_re;
-    reg signed [13:0] constant3_im;
 
     wire signed [18:0] point_wide_re = {point_re[17], point_re};
     wire signed [18:0] point_wide_im = {point_im[17], point_im};
     wire signed [18:0] zero_wide_re = {zero_re[17], zero_re};
     wire signed [18:0] zero_wide_im = {zero_im[17], zero_im};
+    wire signed [18:0] in_wide_re = {in_re[17], in_re};
+    wire signed [18:0] in_wide_im = {in_im[17], in_im};
 
     reg signed [18:0] pair_operand_re;
     reg signed [18:0] pair_operand_im;
 
     always @(*) begin
-        if (point_odd) begin
+        if (operand_odd) begin
             pair_operand_re = sum_re;
             pair_operand_im = sum_im;
-        end else if (slot_a) begin
+        end else if (operand_slot_a) begin
             pair_operand_re = difference_im;
             pair_operand_im = difference_re;
         end else begin
@@ -333,90 +399,71 @@ module fde_kernel #(
         end
     end
 
-    wire odd_constant = point_odd | slot_a | zero_ready;
-    wire signed [13:0] pair_constant1 = point_odd ? dft1_cos : slot_a ? dft1_sin : UNIT;
-    wire signed [13:0] pair_constant2 = point_odd ? dft2_cos : slot_a ? dft2_sin : UNIT;
-    wire signed [13:0] pair_constant3 = point_odd ? dft3_cos : slot_a ? dft3_sin : UNIT;
+    wire odd_constant = operand_odd | operand_slot_a | zero_ready;
+    wire signed [13:0] pair_constant1 = operand_odd ? dft1_cos : operand_slot_a ? dft1_sin : UNIT;
+    wire signed [13:0] pair_constant2 = operand_odd ? dft2_cos : operand_slot_a ? dft2_sin : UNIT;
+    wire signed [13:0] pair_constant3 = operand_odd ? dft3_cos : operand_slot_a ? dft3_sin : UNIT;
+
+    wire signed [18:0] radix4_operand1_re = operand_turn1 ? point_wide_im : point_wide_re;
+    wire signed [18:0] radix4_operand1_im = operand_turn1 ? point_wide_re : point_wide_im;
+    wire signed [18:0] radix4_operand2_re = operand_turn2 ? point_wide_im : point_wide_re;
+    wire signed [18:0] radix4_operand2_im = operand_turn2 ? point_wide_re : point_wide_im;
+    wire signed [18:0] butterfly_operand2_re = odd_radix ? pair_operand_re : radix4_operand2_re;
+    wire signed [18:0] butterfly_operand2_im = odd_radix ? pair_operand_im : radix4_operand2_im;
+    wire signed [13:0] butterfly_constant1 = odd_constant ? pair_constant1 : UNIT;
+    wire signed [13:0] butterfly_constant2 = odd_constant ? pair_constant2 : UNIT;
+
+    wire signed [18:0] operand_next [0:5];
+    wire signed [13:0] constant_next [0:5];
+
+    assign operand_next[0] = odd_radix ? pair_operand_re : radix4_operand1_re;
+    assign operand_next[1] = odd_radix ? pair_operand_im : radix4_operand1_im;
+    assign constant_next[0] = butterfly_constant1;
+    assign constant_next[1] = butterfly_constant1;
+
+    assign operand_next[2][4:0] = twiddle_route[0] ? in_wide_re[4:0] : butterfly_operand2_re[4:0];
+    assign operand_next[2][9:5] = twiddle_route[1] ? in_wide_re[9:5] : butterfly_operand2_re[9:5];
+    assign operand_next[2][14:10] = twiddle_route[2] ? in_wide_re[14:10] : butterfly_operand2_re[14:10];
+    assign operand_next[2][18:15] = twiddle_route[3] ? in_wide_re[18:15] : butterfly_operand2_re[18:15];
+    assign operand_next[3][4:0] = twiddle_route[4] ? in_wide_im[4:0] : butterfly_operand2_im[4:0];
+    assign operand_next[3][9:5] = twiddle_route[5] ? in_wide_im[9:5] : butterfly_operand2_im[9:5];
+    assign operand_next[3][14:10] = twiddle_route[6] ? in_wide_im[14:10] : butterfly_operand2_im[14:10];
+    assign operand_next[3][18:15] = twiddle_route[7] ? in_wide_im[18:15] : butterfly_operand2_im[18:15];
+    assign constant_next[2][6:0] = twiddle_route[16] ? twiddle_cos[6:0] : butterfly_constant2[6:0];
+    assign constant_next[2][13:7] = twiddle_route[17] ? twiddle_cos[13:7] : butterfly_constant2[13:7];
+    assign constant_next[3][6:0] = twiddle_route[18] ? twiddle_cos[6:0] : butterfly_constant2[6:0];
+    assign constant_next[3][13:7] = twiddle_route[19] ? twiddle_cos[13:7] : butterfly_constant2[13:7];
+
+    assign operand_next[4][4:0] = twiddle_route[8] ? in_wide_im[4:0] : pair_operand_re[4:0];
+    assign operand_next[4][9:5] = twiddle_route[9] ? in_wide_im[9:5] : pair_operand_re[9:5];
+    assign operand_next[4][14:10] = twiddle_route[10] ? in_wide_im[14:10] : pair_operand_re[14:10];
+    assign operand_next[4][18:15] = twiddle_route[11] ? in_wide_im[18:15] : pair_operand_re[18:15];
+    assign operand_next[5][4:0] = twiddle_route[12] ? in_wide_re[4:0] : pair_operand_im[4:0];
+    assign operand_next[5][9:5] = twiddle_route[13] ? in_wide_re[9:5] : pair_operand_im[9:5];
+    assign operand_next[5][14:10] = twiddle_route[14] ? in_wide_re[14:10] : pair_operand_im[14:10];
+    assign operand_next[5][18:15] = twiddle_route[15] ? in_wide_re[18:15] : pair_operand_im[18:15];
+    assign constant_next[4][6:0] = twiddle_route[20] ? twiddle_sin[6:0] : pair_constant3[6:0];
+    assign constant_next[4][13:7] = twiddle_route[21] ? twiddle_sin[13:7] : pair_constant3[13:7];
+    assign constant_next[5][6:0] = twiddle_route[22] ? twiddle_sin[6:0] : pair_constant3[6:0];
+    assign constant_next[5][13:7] = twiddle_route[23] ? twiddle_sin[13:7] : pair_constant3[13:7];
+
+    // operand registers
+    // Every operand has a copy for each digit of its constant, and every constant a copy for
+    // each third of its operand (bits 6:0, 12:7 and 18:13), so that no flop drives a whole
+    // product.
+    reg signed [18:0] operand_high [0:5];
+    reg signed [18:0] operand_low [0:5];
+    reg signed [13:0] constant_bottom [0:5];
+    reg signed [13:0] constant_middle [0:5];
+    reg signed [13:0] constant_top [0:5];
 
     always @(posedge clk) begin
-        if (odd_radix) begin
-            operand1_re <= pair_operand_re;
-            operand1_im <= pair_operand_im;
-        end else begin
-            operand1_re <= radix4_turn1[0] ? point_wide_im : point_wide_re;
-            operand1_im <= radix4_turn1[0] ? point_wide_re : point_wide_im;
-        end
-        constant1_re <= odd_constant ? pair_constant1 : UNIT;
-        constant1_im <= odd_constant ? pair_constant1 : UNIT;
-
-        if (twiddle_route[0]) begin
-            operand2_re[9:0] <= in_re[9:0];
-        end else if (odd_radix) begin
-            operand2_re[9:0] <= pair_operand_re[9:0];
-        end else begin
-            operand2_re[9:0] <= radix4_turn2[0] ? point_wide_im[9:0] : point_wide_re[9:0];
-        end
-        if (twiddle_route[1]) begin
-            operand2_re[18:10] <= {in_re[17], in_re[17:10]};
-        end else if (odd_radix) begin
-            operand2_re[18:10] <= pair_operand_re[18:10];
-        end else begin
-            operand2_re[18:10] <= radix4_turn2[0] ? point_wide_im[18:10] : point_wide_re[18:10];
-        end
-        if (twiddle_route[2]) begin
-            operand2_im[9:0] <= in_im[9:0];
-        end else if (odd_radix) begin
-            operand2_im[9:0] <= pair_operand_im[9:0];
-        end else begin
-            operand2_im[9:0] <= radix4_turn2[0] ? point_wide_re[9:0] : point_wide_im[9:0];
-        end
-        if (twiddle_route[3]) begin
-            operand2_im[18:10] <= {in_im[17], in_im[17:10]};
-        end else if (odd_radix) begin
-            operand2_im[18:10] <= pair_operand_im[18:10];
-        end else begin
-            operand2_im[18:10] <= radix4_turn2[0] ? point_wide_re[18:10] : point_wide_im[18:10];
-        end
-        if (twiddle_route[4]) begin
-            constant2_re <= twiddle_cos;
-        end else begin
-            constant2_re <= odd_constant ? pair_constant2 : UNIT;
-        end
-        if (twiddle_route[5]) begin
-            constant2_im <= twiddle_cos;
-        end else begin
-            constant2_im <= odd_constant ? pair_constant2 : UNIT;
-        end
-
-        if (twiddle_route[6]) begin
-            operand3_re[9:0] <= in_im[9:0];
-        end else begin
-            operand3_re[9:0] <= pair_operand_re[9:0];
-        end
-        if (twiddle_route[7]) begin
-            operand3_re[18:10] <= {in_im[17], in_im[17:10]};
-        end else begin
-            operand3_re[18:10] <= pair_operand_re[18:10];
-        end
-        if (twiddle_route[8]) begin
-            operand3_im[9:0] <= in_re[9:0];
-        end else begin
-            operand3_im[9:0] <= pair_operand_im[9:0];
-        end
-        if (twiddle_route[9]) begin
-            operand3_im[18:10] <= {in_re[17], in_re[17:10]};
-        end else begin
-            operand3_im[18:10] <= pair_operand_im[18:10];
-        end
-        if (twiddle_route[10]) begin
-            constant3_re <= twiddle_sin;
-        end else begin
-            constant3_re <= pair_constant3;
-        end
-        if (twiddle_route[11]) begin
-            constant3_im <= twiddle_sin;
-        end else begin
-            constant3_im <= pair_constant3;
+        for (i = 0; i < 6; i = i + 1) begin
+            operand_high[i] <= operand_next[i];
+            operand_low[i] <= operand_next[i];
+            constant_bottom[i] <= constant_next[i];
+            constant_middle[i] <= constant_next[i];
+            constant_top[i] <= constant_next[i];
         end
     end
 
@@ -426,18 +473,13 @@ module fde_kernel #(
     reg signed [25:0] product_low [0:5];
 
     always @(posedge clk) begin
-        product_high[0] <= operand1_re * $signed(constant1_re[13:7]);
-        product_low[0] <= operand1_re * $signed({1'b0, constant1_re[6:0]});
-        product_high[1] <= operand1_im * $signed(constant1_im[13:7]);
-        product_low[1] <= operand1_im * $signed({1'b0, constant1_im[6:0]});
-        product_high[2] <= operand2_re * $signed(constant2_re[13:7]);
-        product_low[2] <= operand2_re * $signed({1'b0, constant2_re[6:0]});
-        product_high[3] <= operand2_im * $signed(constant2_im[13:7]);
-        product_low[3] <= operand2_im * $signed({1'b0, constant2_im[6:0]});
-        product_high[4] <= operand3_re * $signed(constant3_re[13:7]);
-        product_low[4] <= operand3_re * $signed({1'b0, constant3_re[6:0]});
-        product_high[5] <= operand3_im * $signed(constant3_im[13:7]);
-        product_low[5] <= operand3_im * $signed({1'b0, constant3_im[6:0]});
+        for (i = 0; i < 6; i = i + 1) begin
+            product_high[i] <= split_product(operand_high[i], {constant_bottom[i][13], constant_bottom[i][13:7]},
+                                             {constant_middle[i][13], constant_middle[i][13:7]},
+                                             {constant_top[i][13], constant_top[i][13:7]});
+            product_low[i] <= split_product(operand_low[i], {1'b0, constant_bottom[i][6:0]},
+                                            {1'b0, constant_middle[i][6:0]}, {1'b0, constant_top[i][6:0]});
+        end
     end
 
     // twiddle sums: re = xr C + d xi S and im = xi C - d xr S
@@ -446,21 +488,38 @@ module fde_kernel #(
     wire signed [31:0] twiddle_sin_re = {product_high[4][24:0], 7'd0} + {{6{product_low[4][25]}}, product_low[4]};
     wire signed [31:0] twiddle_sin_im = {product_high[5][24:0], 7'd0} + {{6{product_low[5][25]}}, product_low[5]};
 
+    // The sine term is negated as its complement plus one, so that each quarter of it takes
+    // its own copy of the direction.
+    wire [31:0] sine_term_re;
+    wire [31:0] sine_term_im;
+
+    assign sine_term_re[7:0] = twiddle_sin_re[7:0] ^ {8{inverse_control[0]}};
+    assign sine_term_re[15:8] = twiddle_sin_re[15:8] ^ {8{inverse_control[1]}};
+    assign sine_term_re[23:16] = twiddle_sin_re[23:16] ^ {8{inverse_control[2]}};
+    assign sine_term_re[31:24] = twiddle_sin_re[31:24] ^ {8{inverse_control[3]}};
+    assign sine_term_im[7:0] = twiddle_sin_im[7:0] ^ {8{~inverse_control[4]}};
+    assign sine_term_im[15:8] = twiddle_sin_im[15:8] ^ {8{~inverse_control[5]}};
+    assign sine_term_im[23:16] = twiddle_sin_im[23:16] ^ {8{~inverse_control[6]}};
+    assign sine_term_im[31:24] = twiddle_sin_im[31:24] ^ {8{~inverse_control[7]}};
+
     always @(posedge clk) begin
-        twiddled_re <= inverse_control ? twiddle_cos_re - twiddle_sin_re : twiddle_cos_re + twiddle_sin_re;
-        twiddled_im <= inverse_control ? twiddle_cos_im + twiddle_sin_im : twiddle_cos_im - twiddle_sin_im;
+        twiddled_re <= twiddle_cos_re + sine_term_re + {31'd0, inverse_control[0]};
+        twiddled_im <= twiddle_cos_im + sine_term_im + {31'd0, ~inverse_control[4]};
     end
 
     // accumulator control, one rank ahead of the sums
     // Sums 0 to 11 are P1, M1, P2, M2, P3, M3, re and im each, where P and M take the same
-    // product with their own signs. Every select has a copy for each half of its sum.
+    // product with their own signs. control_first has a copy for each half of its sum,
+    // control_negate one for each quarter of each of the sum's two products (bits 6:0, 13:7,
+    // 19:14 and 25:20), and control_snapshot one for each fifth of a drain word (bits 6:0,
+    // 13:7, 20:14, 27:21 and 33:28).
     reg [23:0] control_first;
-    reg [23:0] control_negate;
-    reg [28:0] control_snapshot;
-    reg [1:0]  drain1_pair2;
-    reg [1:0]  drain2_output0;
+    reg [95:0] control_negate;
+    reg [70:0] control_snapshot;
+    reg [3:0]  drain1_pair2;
+    reg [3:0]  drain2_output0;
     reg [1:0]  drain2_pair1;
-    reg [1:0]  drain4_output0;
+    reg [3:0]  drain4_output0;
 
     // sign of a radix-4 term: q quarter turns of -j d, then (-1)^m for the M sums
     function negate_turn;
@@ -482,11 +541,12 @@ module fde_kernel #(
     always @(*) begin
         for (i = 0; i < 12; i = i + 1) begin
             if (slot_f) begin
-                negate_next[i] = negate_turn(((i / 4) == 0) ? slot_turn1 : slot_turn2, i % 2 == 1, inverse_control)
+                negate_next[i] = negate_turn(((i / 4) == 0) ? slot_turn1 : slot_turn2, i % 2 == 1,
+                                             inverse_control[8])
                                ^ (((i / 2) % 2 == 1) & slot_odd_point);
             end else begin
                 // B products: P.re +d, M.re -d, P.im -d, M.im +d
-                negate_next[i] = slot_b & (inverse_control ^ ((i / 2) % 2 == 1) ^ (i % 2 == 1));
+                negate_next[i] = slot_b & (inverse_control[8] ^ ((i / 2) % 2 == 1) ^ (i % 2 == 1));
             end
         end
     end
@@ -495,19 +555,18 @@ module fde_kernel #(
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            control_snapshot <= 29'd0;
+            control_snapshot <= 71'd0;
         end else begin
-            control_snapshot <= {29{slot_z | (slot_f & (slot_position == 2'd3))}};
+            control_snapshot <= {71{slot_z | (slot_f & (slot_position == 2'd3))}};
         end
         control_first <= {24{first_next}};
-        for (i = 0; i < 12; i = i + 1) begin
-            control_negate[2 * i] <= negate_next[i];
-            control_negate[2 * i + 1] <= negate_next[i];
+        for (i = 0; i < 96; i = i + 1) begin
+            control_negate[i] <= negate_next[i / 8];
         end
-        drain1_pair2 <= {2{radix_control == RADIX4}};
-        drain2_output0 <= {2{radix_control == RADIX3}};
+        drain1_pair2 <= {4{radix_control == RADIX4}};
+        drain2_output0 <= {4{radix_control == RADIX3}};
         drain2_pair1 <= {2{radix_control == RADIX4}};
-        drain4_output0 <= {2{radix_control == RADIX5}};
+        drain4_output0 <= {4{radix_control == RADIX5}};
     end
 
     // the twelve sums
@@ -515,20 +574,33 @@ module fde_kernel #(
     wire [33:0] accumulator_sum [0:11];
 
     genvar k;
+    genvar q;
     generate
         for (k = 0; k < 12; k = k + 1) begin : sums
             localparam PRODUCT = 2 * (k / 4) + (k % 2);
 
-            wire [33:0] high_term = {product_high[PRODUCT][25], product_high[PRODUCT], 7'd0}
-                                  ^ {34{control_negate[2 * k + 1]}};
-            wire [33:0] low_term = {{8{product_low[PRODUCT][25]}}, product_low[PRODUCT]}
-                                 ^ {34{control_negate[2 * k]}};
+            // A negated product is its complement plus one, and the ones are added at bit 7
+            // for the high product and at bit 0 for the low one.
+            wire [25:0] high_signed;
+            wire [25:0] low_signed;
             wire [33:0] base;
+
+            for (q = 0; q < 4; q = q + 1) begin : quarters
+                localparam LSB = (q < 2) ? 7 * q : 6 * q + 2;
+                localparam WIDTH = (q < 2) ? 7 : 6;
+
+                assign low_signed[LSB +: WIDTH] = product_low[PRODUCT][LSB +: WIDTH] ^ {WIDTH{control_negate[8 * k + q]}};
+                assign high_signed[LSB +: WIDTH] = product_high[PRODUCT][LSB +: WIDTH] ^ {WIDTH{control_negate[8 * k + 4 + q]}};
+            end
+
+            wire [33:0] high_term = {high_signed[25], high_signed, 7'd0};
+            wire [33:0] low_term = {{8{low_signed[25]}}, low_signed};
 
             assign base[16:0] = control_first[2 * k] ? 17'd0 : accumulator[k][16:0];
             assign base[33:17] = control_first[2 * k + 1] ? 17'd0 : accumulator[k][33:17];
 
-            assign accumulator_sum[k] = base + high_term + low_term + {32'd0, control_negate[2 * k], 1'b0};
+            assign accumulator_sum[k] = base + high_term + low_term
+                                      + {26'd0, control_negate[8 * k + 4], 6'd0, control_negate[8 * k]};
 
             always @(posedge clk) begin
                 accumulator[k] <= accumulator_sum[k];
@@ -537,26 +609,36 @@ module fde_kernel #(
     endgenerate
 
     // output 0 of the odd radices: point 0 plus every pair sum u
-    reg [1:0]         zero_first;
-    reg [1:0]         zero_take_sum;
+    // zero_first and zero_take_sum have a copy for each half of each part.
+    reg [3:0]         zero_first;
+    reg [3:0]         zero_take_sum;
     reg [1:0]         zero_take_point;
     reg signed [33:0] output0_re;
     reg signed [33:0] output0_im;
 
     always @(posedge clk) begin
-        zero_first <= {2{point_odd & (point_pair == 2'd1)}};
-        zero_take_sum <= {2{point_odd}};
+        zero_first <= {4{point_odd & (point_pair == 2'd1)}};
+        zero_take_sum <= {4{point_odd}};
         zero_take_point <= {2{point_zero}};
     end
 
-    wire signed [18:0] output0_add_re = zero_take_sum[0] ? operand1_re
-                                       : zero_take_point[0] ? {zero_re[17], zero_re} : 19'sd0;
-    wire signed [18:0] output0_add_im = zero_take_sum[1] ? operand1_im
-                                       : zero_take_point[1] ? {zero_im[17], zero_im} : 19'sd0;
+    wire [18:0] output0_add_re;
+    wire [18:0] output0_add_im;
+    wire [33:0] output0_base_re;
+    wire [33:0] output0_base_im;
+
+    assign output0_add_re[9:0] = zero_take_sum[0] ? operand_high[0][9:0] : zero_take_point[0] ? zero_wide_re[9:0] : 10'd0;
+    assign output0_add_re[18:10] = zero_take_sum[1] ? operand_high[0][18:10] : zero_take_point[0] ? zero_wide_re[18:10] : 9'd0;
+    assign output0_add_im[9:0] = zero_take_sum[2] ? operand_high[1][9:0] : zero_take_point[1] ? zero_wide_im[9:0] : 10'd0;
+    assign output0_add_im[18:10] = zero_take_sum[3] ? operand_high[1][18:10] : zero_take_point[1] ? zero_wide_im[18:10] : 9'd0;
+    assign output0_base_re[16:0] = zero_first[0] ? 17'd0 : output0_re[16:0];
+    assign output0_base_re[33:17] = zero_first[1] ? 17'd0 : output0_re[33:17];
+    assign output0_base_im[16:0] = zero_first[2] ? 17'd0 : output0_im[16:0];
+    assign output0_base_im[33:17] = zero_first[3] ? 17'd0 : output0_im[33:17];
 
     always @(posedge clk) begin
-        output0_re <= (zero_first[0] ? 34'sd0 : output0_re) + {{3{output0_add_re[18]}}, output0_add_re, 12'd0};
-        output0_im <= (zero_first[1] ? 34'sd0 : output0_im) + {{3{output0_add_im[18]}}, output0_add_im, 12'd0};
+        output0_re <= output0_base_re + {{3{output0_add_re[18]}}, output0_add_re, 12'd0};
+        output0_im <= output0_base_im + {{3{output0_add_im[18]}}, output0_add_im, 12'd0};
     end
 
     // drain
@@ -570,12 +652,19 @@ module fde_kernel #(
             wire [33:0] loaded;
 
             if (k == 2 || k == 3) begin : choose1
-                assign loaded = drain1_pair2[k - 2] ? accumulator_sum[k + 2] : accumulator_sum[k];
+                assign loaded[16:0] = drain1_pair2[2 * (k - 2)] ? accumulator_sum[k + 2][16:0] : accumulator_sum[k][16:0];
+                assign loaded[33:17] = drain1_pair2[2 * (k - 2) + 1] ? accumulator_sum[k + 2][33:17] : accumulator_sum[k][33:17];
             end else if (k == 4 || k == 5) begin : choose2
-                assign loaded = drain2_output0[k - 4] ? ((k == 5) ? output0_im : output0_re)
-                              : drain2_pair1[k - 4] ? accumulator_sum[k - 2] : accumulator_sum[k];
+                wire [33:0] output0 = (k == 5) ? output0_im : output0_re;
+                wire [33:0] paired = drain2_pair1[k - 4] ? accumulator_sum[k - 2] : accumulator_sum[k];
+
+                assign loaded[16:0] = drain2_output0[2 * (k - 4)] ? output0[16:0] : paired[16:0];
+                assign loaded[33:17] = drain2_output0[2 * (k - 4) + 1] ? output0[33:17] : paired[33:17];
             end else if (k == 8 || k == 9) begin : choose4
-                assign loaded = drain4_output0[k - 8] ? ((k == 9) ? output0_im : output0_re) : accumulator_sum[k];
+                wire [33:0] output0 = (k == 9) ? output0_im : output0_re;
+
+                assign loaded[16:0] = drain4_output0[2 * (k - 8)] ? output0[16:0] : accumulator_sum[k][16:0];
+                assign loaded[33:17] = drain4_output0[2 * (k - 8) + 1] ? output0[33:17] : accumulator_sum[k][33:17];
             end else if (k >= 12) begin : choose0
                 assign loaded = (k == 13) ? output0_im : output0_re;
             end else begin : choose
@@ -583,15 +672,30 @@ module fde_kernel #(
             end
 
             always @(posedge clk) begin
-                if (control_snapshot[2 * k]) begin
-                    drain[k][16:0] <= loaded[16:0];
+                if (control_snapshot[5 * k]) begin
+                    drain[k][6:0] <= loaded[6:0];
                 end else if (k < 12) begin
-                    drain[k][16:0] <= drain[(k + 2) % 14][16:0];
+                    drain[k][6:0] <= drain[(k + 2) % 14][6:0];
                 end
-                if (control_snapshot[2 * k + 1]) begin
-                    drain[k][33:17] <= loaded[33:17];
+                if (control_snapshot[5 * k + 1]) begin
+                    drain[k][13:7] <= loaded[13:7];
                 end else if (k < 12) begin
-                    drain[k][33:17] <= drain[(k + 2) % 14][33:17];
+                    drain[k][13:7] <= drain[(k + 2) % 14][13:7];
+                end
+                if (control_snapshot[5 * k + 2]) begin
+                    drain[k][20:14] <= loaded[20:14];
+                end else if (k < 12) begin
+                    drain[k][20:14] <= drain[(k + 2) % 14][20:14];
+                end
+                if (control_snapshot[5 * k + 3]) begin
+                    drain[k][27:21] <= loaded[27:21];
+                end else if (k < 12) begin
+                    drain[k][27:21] <= drain[(k + 2) % 14][27:21];
+                end
+                if (control_snapshot[5 * k + 4]) begin
+                    drain[k][33:28] <= loaded[33:28];
+                end else if (k < 12) begin
+                    drain[k][33:28] <= drain[(k + 2) % 14][33:28];
                 end
             end
         end
@@ -600,7 +704,7 @@ module fde_kernel #(
     always @(posedge clk) begin
         if (!rst_n) begin
             drain_left <= 3'd0;
-        end else if (control_snapshot[28]) begin
+        end else if (control_snapshot[70]) begin
             drain_left <= last_position + 3'd1;
         end else if (drain_left != 3'd0) begin
             drain_left <= drain_left - 3'd1;
@@ -610,9 +714,17 @@ module fde_kernel #(
     assign out_ahead = drain_left != 3'd0;
 
     // rounding, two ranks
+    // Each third of an aligned part (bits 7:0, 15:8 and 22:16) takes its own copy of the shift.
     reg        round_valid;
     reg [22:0] round_re;
     reg [22:0] round_im;
+
+    wire [22:0] aligned_re_low = align_output(drain[0], shift_re_low);
+    wire [22:0] aligned_re_middle = align_output(drain[0], shift_re_middle);
+    wire [22:0] aligned_re_high = align_output(drain[0], shift_re_high);
+    wire [22:0] aligned_im_low = align_output(drain[1], shift_im_low);
+    wire [22:0] aligned_im_middle = align_output(drain[1], shift_im_middle);
+    wire [22:0] aligned_im_high = align_output(drain[1], shift_im_high);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -622,8 +734,8 @@ module fde_kernel #(
             round_valid <= out_ahead;
             out_valid <= round_valid;
         end
-        round_re <= align_output(drain[0], shift_re);
-        round_im <= align_output(drain[1], shift_im);
+        round_re <= {aligned_re_high[22:16], aligned_re_middle[15:8], aligned_re_low[7:0]};
+        round_im <= {aligned_im_high[22:16], aligned_im_middle[15:8], aligned_im_low[7:0]};
         out_data <= {finish_output(round_im), finish_output(round_re)};
     end
 

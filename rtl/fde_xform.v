@@ -374,6 +374,8 @@ module fde_xform #(
                 assign spectrum_request[lane] = {6{spectrum_step & spectrum_active[lane]}} & macro_mask(2'd0, spectrum_index[lane][0]);
 
                 // read data, registered right after the bank mux
+                // The twiddle exponent has a copy for each digit of the kernel's cosine and
+                // sine tables.
                 reg  [5:0]  read_select_1;
                 reg  [5:0]  read_select_2;
                 reg  [5:0]  read_select_2_high;
@@ -388,7 +390,10 @@ module fde_xform #(
                 reg  [2:0]  point_position;
                 reg  [4:0]  tag_twiddle_1;
                 reg  [4:0]  tag_twiddle_2;
-                reg  [4:0]  point_twiddle;
+                reg  [4:0]  point_twiddle_cos_low;
+                reg  [4:0]  point_twiddle_cos_high;
+                reg  [4:0]  point_twiddle_sin_low;
+                reg  [4:0]  point_twiddle_sin_high;
                 reg  [35:0] point_data;
                 reg  [35:0] spectrum_data;
                 reg  [35:0] bank_data;
@@ -415,7 +420,10 @@ module fde_xform #(
                     point_position <= tag_position_2;
                     tag_twiddle_1 <= read_twiddle;
                     tag_twiddle_2 <= tag_twiddle_1;
-                    point_twiddle <= tag_twiddle_2;
+                    point_twiddle_cos_low <= tag_twiddle_2;
+                    point_twiddle_cos_high <= tag_twiddle_2;
+                    point_twiddle_sin_low <= tag_twiddle_2;
+                    point_twiddle_sin_high <= tag_twiddle_2;
                 end
 
                 always @(*) begin
@@ -461,19 +469,22 @@ module fde_xform #(
                 fde_kernel #(
                     .LANE (lane)
                 ) u_kernel (
-                    .clk         (clk),
-                    .rst_n       (rst_n),
-                    .radix       (kernel_radix),
-                    .inverse     (kernel_inverse),
-                    .shift       (kernel_shift),
-                    .in_valid    (point_valid),
-                    .in_position (point_position),
-                    .in_twiddle  (point_twiddle),
-                    .in_data     (point_data),
-                    .out_ahead   (kernel_ahead[lane]),
-                    .out_next    (kernel_next),
-                    .out_valid   (kernel_valid),
-                    .out_data    (kernel_data)
+                    .clk                 (clk),
+                    .rst_n               (rst_n),
+                    .radix               (kernel_radix),
+                    .inverse             (kernel_inverse),
+                    .shift               (kernel_shift),
+                    .in_valid            (point_valid),
+                    .in_position         (point_position),
+                    .in_twiddle_cos_low  (point_twiddle_cos_low),
+                    .in_twiddle_cos_high (point_twiddle_cos_high),
+                    .in_twiddle_sin_low  (point_twiddle_sin_low),
+                    .in_twiddle_sin_high (point_twiddle_sin_high),
+                    .in_data             (point_data),
+                    .out_ahead           (kernel_ahead[lane]),
+                    .out_next            (kernel_next),
+                    .out_valid           (kernel_valid),
+                    .out_data            (kernel_data)
                 );
 
                 // slicer on the last pass of the IFFT of X
