@@ -90,9 +90,10 @@ module fde_xform #(
     // pass sequencing
     // A pass starts with a launch cycle, in which the index generators load their first
     // points; the next launch follows one pass period later. The settings registers take
-    // their own copy of the launch pulse.
+    // their own copies of the launch pulse: bit 0 for the pass flags, 1 for the store and
+    // kernel settings, 2 for the window and 3 for the PN settings.
     reg        launch;
-    reg        launch_settings;
+    reg [3:0]  launch_settings;
     reg        running;
     reg [2:0]  pass;
     reg [12:0] pass_cycle;
@@ -108,7 +109,7 @@ module fde_xform #(
     always @(posedge clk) begin
         if (!rst_n) begin
             launch <= 1'b0;
-            launch_settings <= 1'b0;
+            launch_settings <= 4'd0;
             running <= 1'b0;
             pass <= 3'd0;
             pass_cycle <= 13'd0;
@@ -116,11 +117,11 @@ module fde_xform #(
             step_done <= 1'b0;
         end else begin
             launch <= 1'b0;
-            launch_settings <= 1'b0;
+            launch_settings <= 4'd0;
             step_done <= write_finish;
             if (step_start) begin
                 launch <= 1'b1;
-                launch_settings <= 1'b1;
+                launch_settings <= 4'hf;
                 running <= 1'b1;
                 pass <= 3'd0;
                 pass_cycle <= 13'd0;
@@ -132,7 +133,7 @@ module fde_xform #(
                         running <= 1'b0;
                     end else begin
                         launch <= 1'b1;
-                        launch_settings <= 1'b1;
+                        launch_settings <= 4'hf;
                         pass <= pass + 3'd1;
                         pass_cycle <= 13'd0;
                     end
@@ -197,7 +198,7 @@ module fde_xform #(
             slice_active <= 1'b0;
             equalize_active <= 1'b0;
             source <= SOURCE_KERNEL;
-        end else if (launch_settings) begin
+        end else if (launch_settings[0]) begin
             period <= (equalize | launch_estimate) ? MMSE_PASS_PERIOD : PASS_PERIOD;
             final_pass <= launch_final;
             zero_active <= ~equalize & (pass == 3'd0);
@@ -231,13 +232,17 @@ module fde_xform #(
     end
 
     always @(posedge clk) begin
-        if (launch_settings) begin
+        if (launch_settings[1]) begin
             read_store <= (equalize | ~pass[0]) ? home : partner;
             write_store <= (equalize | ~pass[0]) ? partner : home;
             kernel_radix <= launch_radix;
             kernel_inverse <= op == OP_IFFT;
             kernel_shift <= pass_shift;
+        end
+        if (launch_settings[2]) begin
             window_limit <= window;
+        end
+        if (launch_settings[3]) begin
             pn_even_macro <= (chan == 3'd0 || chan == 3'd3) ? 2'd0 : (chan == 3'd1 || chan == 3'd4) ? 2'd1 : 2'd2;
             pn_odd_macro <= (chan == 3'd0 || chan == 3'd3) ? 2'd1 : (chan == 3'd1 || chan == 3'd4) ? 2'd2 : 2'd0;
             pn_upper <= chan >= 3'd3;
@@ -338,10 +343,8 @@ module fde_xform #(
     reg  [2:0]  pn_request [0:1];
     reg  [10:0] write_word [0:1];
     reg  [10:0] pn_word [0:1];
-    reg  [5:0]  write_data_select [0:1];
-    reg  [5:0]  write_data_select_high [0:1];
-    reg  [2:0]  pn_data_select [0:1];
-    reg  [2:0]  pn_data_select_high [0:1];
+    reg  [23:0] write_data_select [0:1];
+    reg  [11:0] pn_data_select [0:1];
     wire [35:0] lane_result [0:1];
     wire        lane_next [0:1];
     wire        kernel_ahead [0:1];
@@ -374,14 +377,13 @@ module fde_xform #(
                 assign spectrum_request[lane] = {6{spectrum_step & spectrum_active[lane]}} & macro_mask(2'd0, spectrum_index[lane][0]);
 
                 // read data, registered right after the bank mux
-                // The twiddle exponent has a copy for each digit of the kernel's cosine and
-                // sine tables.
+                // The selects of the second rank have a copy for each quarter of the word
+                // (bits 8:0, 17:9, 26:18 and 35:27), and the twiddle exponent one for each digit
+                // of the kernel's cosine and sine tables.
                 reg  [5:0]  read_select_1;
-                reg  [5:0]  read_select_2;
-                reg  [5:0]  read_select_2_high;
+                reg  [23:0] read_select_2;
                 reg  [1:0]  spectrum_select_1;
-                reg  [1:0]  spectrum_select_2;
-                reg  [1:0]  spectrum_select_2_high;
+                reg  [7:0]  spectrum_select_2;
                 reg         tag_valid_1;
                 reg         tag_valid_2;
                 reg         point_valid;
@@ -410,11 +412,9 @@ module fde_xform #(
                         point_valid <= tag_valid_2;
                     end
                     read_select_1 <= read_request[lane];
-                    read_select_2 <= read_select_1;
-                    read_select_2_high <= read_select_1;
+                    read_select_2 <= {4{read_select_1}};
                     spectrum_select_1 <= spectrum_request[lane][1:0];
-                    spectrum_select_2 <= spectrum_select_1;
-                    spectrum_select_2_high <= spectrum_select_1;
+                    spectrum_select_2 <= {4{spectrum_select_1}};
                     tag_position_1 <= read_position;
                     tag_position_2 <= tag_position_1;
                     point_position <= tag_position_2;
@@ -429,13 +429,17 @@ module fde_xform #(
                 always @(*) begin
                     bank_data = 36'd0;
                     for (i = 0; i < 6; i = i + 1) begin
-                        bank_data[17:0] = bank_data[17:0] | ({18{read_select_2[i]}} & wk_rdata[36 * i +: 18]);
-                        bank_data[35:18] = bank_data[35:18] | ({18{read_select_2_high[i]}} & wk_rdata[36 * i + 18 +: 18]);
+                        bank_data[8:0] = bank_data[8:0] | ({9{read_select_2[i]}} & wk_rdata[36 * i +: 9]);
+                        bank_data[17:9] = bank_data[17:9] | ({9{read_select_2[6 + i]}} & wk_rdata[36 * i + 9 +: 9]);
+                        bank_data[26:18] = bank_data[26:18] | ({9{read_select_2[12 + i]}} & wk_rdata[36 * i + 18 +: 9]);
+                        bank_data[35:27] = bank_data[35:27] | ({9{read_select_2[18 + i]}} & wk_rdata[36 * i + 27 +: 9]);
                     end
                     bank_spectrum = 36'd0;
                     for (i = 0; i < 2; i = i + 1) begin
-                        bank_spectrum[17:0] = bank_spectrum[17:0] | ({18{spectrum_select_2[i]}} & wk_rdata[36 * i +: 18]);
-                        bank_spectrum[35:18] = bank_spectrum[35:18] | ({18{spectrum_select_2_high[i]}} & wk_rdata[36 * i + 18 +: 18]);
+                        bank_spectrum[8:0] = bank_spectrum[8:0] | ({9{spectrum_select_2[i]}} & wk_rdata[36 * i +: 9]);
+                        bank_spectrum[17:9] = bank_spectrum[17:9] | ({9{spectrum_select_2[2 + i]}} & wk_rdata[36 * i + 9 +: 9]);
+                        bank_spectrum[26:18] = bank_spectrum[26:18] | ({9{spectrum_select_2[4 + i]}} & wk_rdata[36 * i + 18 +: 9]);
+                        bank_spectrum[35:27] = bank_spectrum[35:27] | ({9{spectrum_select_2[6 + i]}} & wk_rdata[36 * i + 27 +: 9]);
                     end
                 end
 
@@ -518,9 +522,10 @@ module fde_xform #(
                 end
 
                 // equalizer: a = Y from store A, b = the home store (equalize) or the kernel
+                // equalize_route has a copy for each quarter of b.
                 reg         mmse_valid;
                 reg  [35:0] mmse_b;
-                reg  [1:0]  equalize_route;
+                reg  [3:0]  equalize_route;
                 reg  [31:0] mmse_c_lane;
                 wire        mmse_out_valid;
                 wire [17:0] mmse_re;
@@ -535,9 +540,11 @@ module fde_xform #(
                         mmse_valid <= equalize_active ? equalize_valid : (estimate_active & kernel_valid);
                         mmse_wait <= {mmse_wait[MMSE_WAIT-2:0], mmse_valid};
                     end
-                    equalize_route <= {2{equalize_active}};
-                    mmse_b[17:0] <= equalize_route[0] ? point_data[17:0] : kernel_data[17:0];
-                    mmse_b[35:18] <= equalize_route[1] ? point_data[35:18] : kernel_data[35:18];
+                    equalize_route <= {4{equalize_active}};
+                    mmse_b[8:0] <= equalize_route[0] ? point_data[8:0] : kernel_data[8:0];
+                    mmse_b[17:9] <= equalize_route[1] ? point_data[17:9] : kernel_data[17:9];
+                    mmse_b[26:18] <= equalize_route[2] ? point_data[26:18] : kernel_data[26:18];
+                    mmse_b[35:27] <= equalize_route[3] ? point_data[35:27] : kernel_data[35:27];
                     mmse_c_lane <= mmse_c;
                 end
 
@@ -575,24 +582,34 @@ module fde_xform #(
                 end
 
                 // lane result and its strobe a cycle ahead
-                reg [1:0] source_low;
-                reg [1:0] source_high;
+                // The source has a copy for each quarter of the result.
+                reg [1:0] source_re_low;
+                reg [1:0] source_re_high;
+                reg [1:0] source_im_low;
+                reg [1:0] source_im_high;
 
                 always @(posedge clk) begin
-                    source_low <= source;
-                    source_high <= source;
+                    source_re_low <= source;
+                    source_re_high <= source;
+                    source_im_low <= source;
+                    source_im_high <= source;
                 end
 
                 assign lane_next[lane] = (source == SOURCE_KERNEL) ? kernel_next
                                        : (source == SOURCE_SLICER) ? slicer_next
                                        : mmse_wait[MMSE_WAIT-1];
 
-                assign lane_result[lane][17:0] = (source_low == SOURCE_KERNEL) ? kernel_data[17:0]
-                                               : (source_low == SOURCE_SLICER) ? slicer_re : mmse_re;
-                assign lane_result[lane][35:18] = (source_high == SOURCE_KERNEL) ? kernel_data[35:18]
-                                                : (source_high == SOURCE_SLICER) ? slicer_im : mmse_im;
+                assign lane_result[lane][8:0] = (source_re_low == SOURCE_KERNEL) ? kernel_data[8:0]
+                                              : (source_re_low == SOURCE_SLICER) ? slicer_re[8:0] : mmse_re[8:0];
+                assign lane_result[lane][17:9] = (source_re_high == SOURCE_KERNEL) ? kernel_data[17:9]
+                                               : (source_re_high == SOURCE_SLICER) ? slicer_re[17:9] : mmse_re[17:9];
+                assign lane_result[lane][26:18] = (source_im_low == SOURCE_KERNEL) ? kernel_data[26:18]
+                                                : (source_im_low == SOURCE_SLICER) ? slicer_im[8:0] : mmse_im[8:0];
+                assign lane_result[lane][35:27] = (source_im_high == SOURCE_KERNEL) ? kernel_data[35:27]
+                                                : (source_im_high == SOURCE_SLICER) ? slicer_im[17:9] : mmse_im[17:9];
 
                 // write requests, registered a cycle ahead of the data
+                // The data selects have a copy for each quarter of the word, as the read selects.
                 wire writing = lane_next[lane] & write_active[lane];
                 wire window_zero = window_active & (write_index[lane] >= {2'd0, window_limit});
                 wire window_copy = window_active & (write_index[lane] < {2'd0, window_limit});
@@ -608,11 +625,9 @@ module fde_xform #(
                             pn_request[lane][i] <= writing & window_copy & (pn_macro == i[1:0]);
                         end
                     end
-                    write_data_select[lane] <= {6{writing & ~window_zero}} & macro_mask(write_store, write_index[lane][0]);
-                    write_data_select_high[lane] <= {6{writing & ~window_zero}} & macro_mask(write_store, write_index[lane][0]);
-                    for (i = 0; i < 3; i = i + 1) begin
-                        pn_data_select[lane][i] <= writing & window_copy & (pn_macro == i[1:0]);
-                        pn_data_select_high[lane][i] <= writing & window_copy & (pn_macro == i[1:0]);
+                    write_data_select[lane] <= {4{{6{writing & ~window_zero}} & macro_mask(write_store, write_index[lane][0])}};
+                    for (i = 0; i < 12; i = i + 1) begin
+                        pn_data_select[lane][i] <= writing & window_copy & (pn_macro == i % 3);
                     end
                     write_word[lane] <= write_index[lane][11:1];
                     pn_word[lane] <= {pn_upper, write_index[lane][0], write_index[lane][9:1]};
@@ -628,10 +643,8 @@ module fde_xform #(
                 always @(posedge clk) begin
                     write_request[lane] <= 6'd0;
                     pn_request[lane] <= 3'd0;
-                    write_data_select[lane] <= 6'd0;
-                    write_data_select_high[lane] <= 6'd0;
-                    pn_data_select[lane] <= 3'd0;
-                    pn_data_select_high[lane] <= 3'd0;
+                    write_data_select[lane] <= 24'd0;
+                    pn_data_select[lane] <= 12'd0;
                     write_word[lane] <= 11'd0;
                     pn_word[lane] <= 11'd0;
                 end
@@ -666,18 +679,26 @@ module fde_xform #(
                                    | ({11{spectrum_request[1][i]}} & spectrum_index[1][11:1])
                                    | ({11{write_request[0][i]}} & write_word[0])
                                    | ({11{write_request[1][i]}} & write_word[1]);
-            wk_wdata[36 * i +: 18] <= ({18{write_data_select[0][i]}} & lane_result[0][17:0])
-                                    | ({18{write_data_select[1][i]}} & lane_result[1][17:0]);
-            wk_wdata[36 * i + 18 +: 18] <= ({18{write_data_select_high[0][i]}} & lane_result[0][35:18])
-                                         | ({18{write_data_select_high[1][i]}} & lane_result[1][35:18]);
+            wk_wdata[36 * i +: 9] <= ({9{write_data_select[0][i]}} & lane_result[0][8:0])
+                                   | ({9{write_data_select[1][i]}} & lane_result[1][8:0]);
+            wk_wdata[36 * i + 9 +: 9] <= ({9{write_data_select[0][6 + i]}} & lane_result[0][17:9])
+                                       | ({9{write_data_select[1][6 + i]}} & lane_result[1][17:9]);
+            wk_wdata[36 * i + 18 +: 9] <= ({9{write_data_select[0][12 + i]}} & lane_result[0][26:18])
+                                        | ({9{write_data_select[1][12 + i]}} & lane_result[1][26:18]);
+            wk_wdata[36 * i + 27 +: 9] <= ({9{write_data_select[0][18 + i]}} & lane_result[0][35:27])
+                                        | ({9{write_data_select[1][18 + i]}} & lane_result[1][35:27]);
         end
         for (i = 0; i < 3; i = i + 1) begin
             pn_addr[11 * i +: 11] <= ({11{pn_request[0][i]}} & pn_word[0])
                                    | ({11{pn_request[1][i]}} & pn_word[1]);
-            pn_wdata[36 * i +: 18] <= ({18{pn_data_select[0][i]}} & lane_result[0][17:0])
-                                    | ({18{pn_data_select[1][i]}} & lane_result[1][17:0]);
-            pn_wdata[36 * i + 18 +: 18] <= ({18{pn_data_select_high[0][i]}} & lane_result[0][35:18])
-                                         | ({18{pn_data_select_high[1][i]}} & lane_result[1][35:18]);
+            pn_wdata[36 * i +: 9] <= ({9{pn_data_select[0][i]}} & lane_result[0][8:0])
+                                   | ({9{pn_data_select[1][i]}} & lane_result[1][8:0]);
+            pn_wdata[36 * i + 9 +: 9] <= ({9{pn_data_select[0][3 + i]}} & lane_result[0][17:9])
+                                       | ({9{pn_data_select[1][3 + i]}} & lane_result[1][17:9]);
+            pn_wdata[36 * i + 18 +: 9] <= ({9{pn_data_select[0][6 + i]}} & lane_result[0][26:18])
+                                        | ({9{pn_data_select[1][6 + i]}} & lane_result[1][26:18]);
+            pn_wdata[36 * i + 27 +: 9] <= ({9{pn_data_select[0][9 + i]}} & lane_result[0][35:27])
+                                        | ({9{pn_data_select[1][9 + i]}} & lane_result[1][35:27]);
         end
     end
 
