@@ -560,9 +560,9 @@ module fde_kernel #(
             control_snapshot <= {71{slot_z | (slot_f & (slot_position == 2'd3))}};
         end
         control_first <= {24{first_next}};
-        for (i = 0; i < 96; i = i + 1) begin
-            control_negate[i] <= negate_next[i / 8];
-        end
+        control_negate <= {{8{negate_next[11]}}, {8{negate_next[10]}}, {8{negate_next[9]}}, {8{negate_next[8]}},
+                           {8{negate_next[7]}}, {8{negate_next[6]}}, {8{negate_next[5]}}, {8{negate_next[4]}},
+                           {8{negate_next[3]}}, {8{negate_next[2]}}, {8{negate_next[1]}}, {8{negate_next[0]}}};
         drain1_pair2 <= {4{radix_control == RADIX4}};
         drain2_output0 <= {4{radix_control == RADIX3}};
         drain2_pair1 <= {2{radix_control == RADIX4}};
