@@ -3,9 +3,9 @@ Runs
 ====
 
 One row for each run that decided something; the record named in the first column gives the
-cause, the fix and the report lines. Up to r02, WNS and hold are at SS with ideal clocks; from
-r04 on they are the sign-off's worst setup slack (func, SS) and worst hold slack (any mode and
-corner) on the extracted layout. Cells from r04 on exclude taps and fill.
+cause, the fix and the report lines. In the placed runs (r02, r05), WNS and hold are at SS with
+ideal clocks; in r04 they are the sign-off's worst setup slack (func, SS) and worst hold slack
+(any mode and corner) on the extracted layout. Cells from r04 on exclude taps and fill.
 
 ======  ===================  ===========  ========  ========  ========  ==========  =====  ===========
 record  stage reached        cells        WNS (ps)  TNS (ps)  hold      overflow    DRC    area (um2)
@@ -15,6 +15,7 @@ r01     synthesis, LANES=2   83,370       .         .         .         .       
 r02     placement            98,104       +43.8     0         +11.2     .           .      44,923
 r03     mutants              .            .         .         .         .           .      .
 r04     routed, GDS          95,559       +45.3     0         +1.6      0           0      45,626
+r05     placement            94,814       +52.6     0         +11.4     .           .      46,156
 ======  ===================  ===========  ========  ========  ========  ==========  =====  ===========
 
 Areas include the nine macros (30,483 um2). A dot marks a figure that the stage does not give.
