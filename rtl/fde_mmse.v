@@ -428,10 +428,10 @@ module fde_mmse (
     end
 
     // rank 27: shift right by the remaining bits, t = v >>> e
-    // The bit shift has a copy for each quarter of t (bits 4:0, 9:5, 14:10 and 18:15), one
-    // for the range test and one for the increment.
     // We keep the low 19 bits of t, whether the bits above them are all sign, and the rounding
-    // increment. The bits above are y[53:18 + f], so we test every f and pick one.
+    // increment. The bits above are y[53:18 + f], so we test every f and pick one. The bit
+    // shift has a copy for each quarter of t (bits 4:0, 9:5, 14:10 and 18:15), one for the
+    // range test and one for the increment.
     wire [60:0] re_extended_26;
     wire [60:0] im_extended_26;
     reg  [7:0]  re_upper_ones;
