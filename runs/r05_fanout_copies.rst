@@ -92,6 +92,13 @@ it had taken the bench's RTL simulation to 46 s. Writing it as one concatenation
 40 s, just under the time above which the sign-off notes that gate-level and mutant runs get
 slow.
 
+The sign-off's mutant run after the copies caught 29 of 30 (bar 26) and 18 of 20 in control
+logic (bar 14), one fewer than r03. The new survivor inverts the enable of the store and kernel
+settings (``launch_settings[1]``), so they load in every cycle but the launch's and take the new
+pass's values one cycle late. The settings are first needed a few cycles after the launch, so
+we expect that no test at the ports can see it, as with the two survivors of r03; this was
+argued, not proved.
+
 Not checked here: the clock tree, routing and the sign-off's timing on the extracted layout.
 The transform engine's testbench passes at one and two lanes, and the equalizer, slicer and
 output unit testbenches pass. The padding unit testbench fails with 8,348 errors both before
