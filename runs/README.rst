@@ -15,6 +15,8 @@ r01     synthesis, LANES=2   83,370       .         .         .         .       
 r02     placement            98,104       +43.8     0         +11.2     .           .      44,923
 r03     mutants              .            .         .         .         .           .      .
 r04     routed, GDS          95,559       +45.3     0         +1.6      0           0      45,626
+r05     synthesis            83,591       .         .         .         .           .      42,655
+r06     IR analysis of r04   .            .         .         .         .           .      .
 r07     placement            94,814       +52.6     0         +11.4     .           .      46,156
 ======  ===================  ===========  ========  ========  ========  ==========  =====  ===========
 
