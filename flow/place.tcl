@@ -38,6 +38,14 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 buffer_ports
+
+# Later timing repair may fold a port's buffer into the logic behind it, which leaves the
+# port driving logic directly, so the nets between the ports and their buffers stay as built.
+foreach port [get_ports *] {
+    if {[get_name $port] ni {clk hclk}} {
+        set_dont_touch [get_nets -of_objects $port]
+    }
+}
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L

@@ -122,7 +122,7 @@ set hold_margin 10
 set signal_layers M2-M7
 set clock_layers M4-M7
 set clock_wire_layer M5
-set route_layer_adjustment 0.25
+set route_layer_adjustment 0.20
 
 # Each flavour's cells need fill of their own implant beside them.
 set fill_cells {}
