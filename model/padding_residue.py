@@ -79,7 +79,8 @@ def main():
         cancelled = padding_db - residue_db
         print(f"PN{fm.PN_LENGTHS[pn_mode]:<4d} {padding_db:+5.1f} dB   "
               f"{-residue_db:5.1f} dB below the body{'':13s}{cancelled:5.1f} dB")
-        failed += cancelled < MIN_CANCELLATION_DB
+        # A mode with no settled frame that subtracted a padding has no figure, which fails.
+        failed += not cancelled >= MIN_CANCELLATION_DB
 
     print()
     if failed:
