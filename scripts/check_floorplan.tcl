@@ -214,6 +214,20 @@ if {[catch {
     set order [lmap macro $macros { lindex $macro 0 }]
     report [expr {$order eq $macro_order}] "macros: west to east $order"
 
+    # orientation
+    # A macro turned by 180 degrees keeps its pins on the planned side, so the channel checks
+    # below pass it. The orientation is held to the one that the planned pin side gives.
+    set planned_sides {}
+    foreach {name pattern side} $settings::macro_slots {
+        dict set planned_sides [string tolower $name] $side
+    }
+    foreach macro $macros {
+        set slot [lindex $macro 0]
+        set orient [lindex $macro 6]
+        set expected [dict get {west R0 east MY} [dict get $planned_sides $slot]]
+        report [expr {$orient eq $expected}] "macro $slot: orientation $orient (expected $expected)"
+    }
+
     # macro band and row bands
     set bottoms [lsort -unique -integer [lmap macro $macros { lindex $macro 3 }]]
     set tops [lsort -unique -integer [lmap macro $macros { lindex $macro 4 }]]
