@@ -3,6 +3,9 @@
 # A pin's latency is its rising-edge arrival midway between early and late, as the port
 # budgets count it. SRAM clock pins are listed apart and stay out of the skew.
 proc clock_report {file title corners} {
+    if {![llength [all_clocks]]} {
+        error "clock_report: no clock is defined"
+    }
     set report [open $file a]
     puts $report "$title (ps)"
     puts $report [format "%-6s %-6s %9s %8s %8s %8s %8s %8s %8s" clock corner registers min mean max skew "SRAM min" "SRAM max"]
