@@ -3,6 +3,7 @@
 
 import argparse
 import sys
+import traceback
 
 import numpy as np
 
@@ -74,5 +75,10 @@ def main():
     return 0
 
 
+# A crash exits with 2, so that it is not taken for the listed miss, which exits with 1.
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception:
+        traceback.print_exc()
+        sys.exit(2)
