@@ -18,7 +18,7 @@ r04     routed, GDS          95,559       +45.3     0         +1.6      0       
 r05     synthesis            83,591       .         .         .         .           .      42,655
 r06     IR analysis of r04   .            .         .         .         .           .      .
 r07     placement            94,814       +52.6     0         +11.4     .           .      46,156
-r08     RTL freeze, synth.   89,657      .         .         .         .           .      43,591
+r08     RTL freeze, synth.   89,657       .         .         .         .           .      43,591
 r09     own checks           .            .         .         .         .           .      .
 ======  ===================  ===========  ========  ========  ========  ==========  =====  ===========
 
