@@ -12,30 +12,33 @@ block is not signed off yet, and the open items stand in ``signoff/pending``.
 Views
 =====
 
-The views are built from a clean checkout with ``make gds``, which runs synthesis, floorplan,
-placement, clock tree and routing and then merges the GDS. ``make signoff`` runs the whole
-sign-off on the result. The layout views lie in ``build/flow/route/``, which is never committed.
+The views are built from a clean checkout with ``make views``, which runs synthesis,
+floorplan, placement, clock tree and routing, and then writes the abstract, the constraints and
+a timing model for each corner. ``make gds`` merges the GDS, and ``make signoff`` runs the
+whole sign-off on the result. Nothing under ``build/`` is committed.
 
-==================  =============================  ==============  ==============================
-view                file                           target          note
-==================  =============================  ==============  ==============================
-GDS                 ``fde_final.gds``              ``make gds``    SRAM cells empty
-routed netlist      ``fde_final.v``                ``make route``  chains stitched, fill and taps
-                                                                   as instances without pins
-DEF                 ``fde_final.def``              ``make route``
-SPEF                ``fde_final.spef``             ``make route``  the kit's one rule set
-SDC                 ``constraints/fde_func.sdc``,  checkout        both read ``fde_ports.sdc``
-                    ``constraints/fde_shift.sdc``
-LEF abstract        none                           none            not provided
-Liberty, SS and FF  none                           none            not provided
-==================  =============================  ==============  ==============================
+==================  =====================================  ==============  ========================
+view                file                                   target          note
+==================  =====================================  ==============  ========================
+GDS                 ``build/flow/route/fde_final.gds``     ``make gds``    SRAM cells empty
+routed netlist      ``build/flow/route/fde_final.v``       ``make route``  chains stitched
+DEF                 ``build/flow/route/fde_final.def``     ``make route``
+SPEF                ``build/flow/route/fde_final.spef``    ``make route``  the kit's one rule set
+LEF abstract        ``build/flow/views/fde.lef``           ``make views``
+Liberty, SS         ``build/flow/views/fde_slow.lib``      ``make views``  no input drivers
+Liberty, FF         ``build/flow/views/fde_fast.lib``      ``make views``  no input drivers
+SDC                 ``build/flow/views/fde.sdc``           ``make views``  functional mode, resolved
+==================  =====================================  ==============  ========================
 
-The Makefile has no target for the LEF abstract or for the SS and FF timing models, so neither
-is provided yet. Until they are, the top can time the block flat from the routed netlist and the
-SPEF. The GDS holds the standard cells' own layouts, but the kit's SRAM (``fakeram7_2048x39``)
-has no layout, so its nine instances refer to an empty cell of that name. The SDC files read the
-sign-off command's procedures for the mean clock arrival (see Port budgets below), so they run
-only where that command is installed.
+Each timing model is written in a session that has only its own corner's libraries, so that the
+fast model never sees the slow delays. The models leave out the input driver of the SDC, since
+the top times its own drivers, and the model writer leaves out exceptions with ``-through`` or
+``-to`` (the crossing bounds), so a model may be tighter than the block. The hand-off SDC is the
+functional constraints as the layout reads them, with the port budgets resolved to plain
+delays; the source files in ``constraints/`` read the sign-off command's procedures for the
+mean clock arrival and run only where that command is installed. The GDS holds the standard
+cells' own layouts, but the kit's SRAM (``fakeram7_2048x39``) has no layout, so its nine
+instances refer to an empty cell of that name.
 
 Pins and supplies
 =================
@@ -45,7 +48,8 @@ and impulse-response ports are on the west edge at mid height, symbols on the ea
 AHB-Lite port with ``hclk`` and ``hresetn`` on the north edge, and ``clk``, ``rst_n`` and the
 scan ports on the south edge. West and east pins are on M4, north and south pins on M5. Their
 exact positions come from the pin placer and are read from the DEF. The die is the core plus
-2.16 um on each side, about 366 x 224 um for the core of run r02.
+2.16 um on each side: a core of 365.742 x 222.210 um in a die of 370.062 x 226.530 um at
+the RTL freeze (record r08).
 
 VDD and VSS are pins only on M9. Each M9 strap of the grid is a pin over its whole length, north
 to south across the core. The straps are 1.6 um wide, VDD and VSS 1.2 um apart, one pair every
@@ -128,8 +132,8 @@ Scan
 There are 16 chains. Chains 0 to 14 shift on ``clk`` and chain 15 on ``hclk``, both at 10 ns,
 with ``scan_en`` high. ``scan_en`` also opens every clock gate. The project's scan shift
 simulation holds ``rst_n`` and ``hresetn`` high while shifting, and the tester should do the
-same. In run r02 the ``clk`` chains held 1,151 to 1,155 flops each and chain 15 held 103, so a
-full load takes about 1,155 shift cycles (11.6 us at 100 MHz).
+same. In the layout of record r10 the ``clk`` chains hold 1,318 to 1,321 flops each and chain
+15 holds 103, so a full load takes about 1,321 shift cycles (13.2 us at 100 MHz).
 
 Only shift is constrained. No capture-mode constraints, test patterns or scan description for a
 pattern generator are provided.
@@ -141,5 +145,4 @@ The static IR drop limit is 2.5% of the supply on each rail, with 2.5 mW taken f
 macro. The block is one flat level, so it takes the whole 2.5%. The sign-off analysis holds
 every M9 strap at the supply voltage over its whole length. The top must therefore feed the M9
 straps along their length, not only at their ends, and the drop of the chip's own grid up to the
-straps comes on top of the block's. The drop has not yet been measured on the grid that the
-specification describes, and the figures will be in ``runs/``.
+straps comes on top of the block's. The block's own figure is in record r10.
