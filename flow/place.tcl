@@ -40,10 +40,11 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports
 
 # Later timing repair may fold a port's buffer into the logic behind it, which leaves the
-# port driving logic directly, so the nets between the ports and their buffers stay as built.
-foreach port [get_ports *] {
-    if {[get_name $port] ni {clk hclk}} {
-        set_dont_touch [get_nets -of_objects $port]
+# port driving logic directly, so the nets between the signal ports and their buffers stay as
+# built. The supply nets stay free, since fill is tied to them later.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni {clk hclk}} {
+        [$bterm getNet] setDoNotTouch 1
     }
 }
 repair_design
