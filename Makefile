@@ -2,6 +2,10 @@
 
 include tools/flow.mk
 
+# the machine's flow scripts and process kits, where the environment does not name them
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 
