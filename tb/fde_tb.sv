@@ -6,6 +6,9 @@ module fde_tb;
   localparam int OUTPUT_END = 99780;
   localparam int FRAME_BUDGET = 100000;
   localparam int STALL_LIMIT = 200000;
+  // The outputs are defined from the fourth clk edge of the power-on reset, once rst_n has
+  // passed its synchronizer and the register behind it and the logic has been cleared.
+  localparam int OUTPUTS_DEFINED = 5;
   localparam logic [31:0] ID_VALUE = 32'h4644_4501;
 
   // Clocks

@@ -157,7 +157,7 @@ endfunction
 always @(posedge clk) begin : symbol_checker
   longint latency;
 
-  if (cycle >= 3 && sym_first && !sym_valid)
+  if (cycle >= OUTPUTS_DEFINED && sym_first && !sym_valid)
     fail("sym_first without sym_valid");
 
   if (output_frame != null) begin
@@ -181,7 +181,7 @@ always @(posedge clk) begin : symbol_checker
         output_frame = null;
       end
     end
-  end else if (cycle >= 3 && sym_valid && rst_n) begin
+  end else if (cycle >= OUTPUTS_DEFINED && sym_valid && rst_n) begin
     mark_progress();
     if (expected_frames.size() == 0) begin
       fail("symbol with no frame expected");
