@@ -192,8 +192,8 @@ mode    d    levels for g = 1, 3, 5, 7   boundaries
 ======  ===  ==========================  ===================
 
 Cross 32-QAM has the 6 x 6 grid without its four corners. A point whose nearest grid point is a
-missing corner (+-5, +-5) goes to (+-5, +-3) when |I| >= |Q| and to (+-3, +-5) otherwise, with the
-signs kept, which is the nearest valid point.
+missing corner (+-5, +-5) goes to (+-5, +-3) when ``|I| >= |Q|`` and to (+-3, +-5) otherwise,
+with the signs kept, which is the nearest valid point.
 
 Padding
 =======

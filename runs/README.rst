@@ -4,8 +4,10 @@ Runs
 
 One row for each run that decided something; the record named in the first column gives the
 cause, the fix and the report lines. In the placed runs (r02, r07), WNS and hold are at SS with
-ideal clocks; in r04 they are the sign-off's worst setup slack (func, SS) and worst hold slack
-(any mode and corner) on the extracted layout. Cells from r04 on exclude taps and fill.
+ideal clocks; in r04 and r10 they are the sign-off's worst setup slack (func, SS) and worst hold
+slack (any mode and corner) on the extracted layout. ``signoff.csv`` holds the figures of the
+whole sign-off of r10, written by the sign-off command's ``--record``. Cells from r04 on exclude
+taps and fill.
 
 ======  ===================  ===========  ========  ========  ========  ==========  =====  ===========
 record  stage reached        cells        WNS (ps)  TNS (ps)  hold      overflow    DRC    area (um2)
@@ -20,6 +22,7 @@ r06     IR analysis of r04   .            .         .         .         .       
 r07     placement            94,814       +52.6     0         +11.4     .           .      46,156
 r08     RTL freeze, synth.   89,657       .         .         .         .           .      43,591
 r09     own checks           .            .         .         .         .           .      .
+r10     whole sign-off       100,484      +36.3     0         +5.5      0           0      46,456
 ======  ===================  ===========  ========  ========  ========  ==========  =====  ===========
 
 Areas include the nine macros (30,483 um2). A dot marks a figure that the stage does not give.

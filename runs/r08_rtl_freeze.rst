@@ -1,6 +1,6 @@
-==============
+===============
 r08: RTL freeze
-==============
+===============
 
 The RTL is frozen at the commit that adds this record. It holds the second review's fixes
 (r05) and the register copies (r07). From here an RTL change needs a reason from a report, a
