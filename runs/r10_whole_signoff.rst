@@ -50,6 +50,9 @@ areas                              cells 15,973 um2, macros 30,483 um2, core 81,
 power (workload)                   97.8 mW, of which the macros 51.4 mW and the clock 8.3 mW
 static IR drop                     2.49% on VDD (17.4 mV), 2.47% on VSS
 DRC, router                        0 violations, 0 router markers
+flop loads (own check)             32 at most (``u_xform.qam[1]``), after placement
+SLVT share (own check)             10.0% of 100,484 cells
+scan shift (own check)             all 16 chains shift, 19,877 scan flops, on the routed netlist
 coverage                           96.2% of lines, 96.3% of branches
 mutants                            28 of 30 over all modules, 18 of 20 in control logic
 bench                              latency 96,000 in every frame, occupancy 99,781 cycles
@@ -92,6 +95,9 @@ Open and noticed
   three cycles of a simulation that starts from all ones, before the registered core reset
   reaches it. Netlists carry no assertions, and every run of the sign-off starts the RTL from
   zeros, so nothing reported it. The RTL is frozen and it was left alone.
+- The fanout check passes at its limit: ``u_xform.qam[1]``, the slicer's mode, which was not
+  copied, drives 32 loads after placement (28 and less for every other flop). In r07's
+  placement it drove fewer, and the worst flop was at 26.
 - The bench's runs take 41 s in all, just over the sign-off's guideline of 40 s.
 
 ``runs/signoff.csv`` holds this run's figures, written by ``--record``.
