@@ -335,12 +335,22 @@ def output_round(re, im):
 
 # One frame, step by step
 
+def tap_floor(h_re, h_im, floor):
+    """Clears every tap of h' whose rails both lie in [-2^floor, 2^floor); floor 0 clears none."""
+    if floor == 0:
+        return h_re, h_im
+    low, high = -(1 << floor), 1 << floor
+    small = (h_re >= low) & (h_re < high) & (h_im >= low) & (h_im < high)
+    return np.where(small, 0, h_re), np.where(small, 0, h_im)
+
+
 def equalize_frame(samples_re, samples_im, cir_re, cir_im, pn_mode, qam, sigma2, eps,
-                   q_re=None, q_im=None):
+                   q_re=None, q_im=None, floor=0):
     """Every stored intermediate of one frame as (re, im) pairs, keyed by step.
 
     samples are the burst's 12-bit samples in order (missing ones may be left out), cir the
-    12-bit taps stored before step 2 (at most L are used), q the stored padding or None.
+    12-bit taps stored before step 2 (at most L are used), q the stored padding or None,
+    floor the tap floor of CTRL.
     """
     length = PN_LENGTHS[pn_mode]
     steps = {}
@@ -364,6 +374,8 @@ def equalize_frame(samples_re, samples_im, cir_re, cir_im, pn_mode, qam, sigma2,
     h_re, h_im = transform(*steps["H_est"], True, SHIFTS_IFFT_HEST)
     h_re[length:] = 0
     h_im[length:] = 0
+    steps["h_window"] = (h_re, h_im)
+    h_re, h_im = tap_floor(h_re, h_im, floor)
     steps["h_ref"] = (h_re, h_im)
     steps["H_ref"] = transform(h_re, h_im, False, SHIFTS_FFT_HREF)
     steps["X_ref"] = mmse(*steps["Y"], *steps["H_ref"], sigma2)
@@ -440,6 +452,7 @@ class Block:
 
     def core_reset(self):
         self.enable = False
+        self.floor = 0
         self.stat = 0
         self.eps = 0
         self.channels = [Channel() for _ in range(6)]
@@ -448,6 +461,7 @@ class Block:
         data &= 0xFFFFFFFF
         if address == REGISTER_CTRL:
             self.enable = bool(data & 1)
+            self.floor = (data >> 8) & 0xF
         elif address == REGISTER_STAT:
             self.stat &= ~data & 0x1F
         elif address == REGISTER_EPS:
@@ -461,7 +475,7 @@ class Block:
 
     def read(self, address):
         if address == REGISTER_CTRL:
-            return int(self.enable)
+            return int(self.enable) | (self.floor << 8)
         if address == REGISTER_STAT:
             return self.stat
         if address == REGISTER_ID:
@@ -515,7 +529,7 @@ class Block:
 
         steps = equalize_frame(samples_re, samples_im, cir_re[:stored], cir_im[:stored],
                                pn_code, channel.qam, channel.sigma2, self.eps,
-                               *(channel.q if use_q else (None, None)))
+                               *(channel.q if use_q else (None, None)), floor=self.floor)
 
         if burst_fault:
             self.stat |= STAT_FRAME_LENGTH

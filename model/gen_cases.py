@@ -528,8 +528,37 @@ def registers():
     return run
 
 
+def floor():
+    run = Run("floor", 111)
+    link = Link(run.rng, taps=multipath(run.rng, 1890))
+    run.program({5: (1, link.sigma2())}, EPS)
+    run.note(f"PN945 16-QAM over {link.taps.size} taps with the tap floor at 8, then at 5")
+    run.write(fm.REGISTER_CTRL, 0x801)
+    run.read(fm.REGISTER_CTRL)
+    bursts = link.bursts([(2, 1, 1.0)] * 4)
+    for burst in bursts[:3]:
+        run.frame(5, burst, start=0 if run.frames == 0 else SLOT_PITCH, cir=link.cir(945),
+                  cir_delay=2400)
+    run.note("a CTRL write after step 6 of frame 2 and before frame 3")
+    run.events.append("wait 80000")
+    run.write(fm.REGISTER_CTRL, 0x501)
+    run.read(fm.REGISTER_CTRL)
+    _, steps = run.frame(5, bursts[3], start=SLOT_PITCH, cir=link.cir(945), cir_delay=2400)
+
+    # taps on both sides of each bound of the floor, so that a bound moved by one shows
+    h_re, h_im = steps["h_window"]
+    inside = lambda v: (v >= -32) & (v < 32)
+    for value in (-33, -32, 31, 32):
+        found = np.count_nonzero(((h_re == value) & inside(h_im)) | ((h_im == value) & inside(h_re)))
+        if found == 0:
+            raise SystemExit(f"floor run: no tap of h' has a rail at {value}")
+    run.events.append("wait 100000")
+    run.read(0x158)
+    return run
+
+
 RUNS = (workload, modes, fullscale, pn945, framing_burst, framing_cir, framing_code, resets,
-        bridge, cir_sequence, registers)
+        bridge, cir_sequence, registers, floor)
 
 
 def error_db(values, symbols):

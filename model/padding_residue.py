@@ -26,14 +26,14 @@ def received_padding(link, pn_mode):
     return np.fft.ifft(np.fft.fft(chips) * np.fft.fft(taps))
 
 
-def residues(pn_mode, qam, snr_db, frames, seed, single_rail):
+def residues(pn_mode, qam, snr_db, spread, frames, seed, single_rail, floor):
     rng = np.random.default_rng(seed)
-    link = cases.Link(rng, snr_db=snr_db)
+    link = refinement.make_link(rng, snr_db, -25.0, spread)
     block = fm.Block()
     block.write(fm.REGISTER_EPS, cases.EPS)
     block.write(0x100, qam)
     block.write(0x104, link.sigma2())
-    block.write(fm.REGISTER_CTRL, 1)
+    block.write(fm.REGISTER_CTRL, 1 | (floor << 8))
 
     length = fm.PN_LENGTHS[pn_mode]
     padding = received_padding(link, pn_mode)
@@ -66,18 +66,20 @@ def main():
                         help="frames left out while the rebuilt padding converges")
     parser.add_argument("--single-rail", action="store_true",
                         help="rebuild every mode's padding on the I rail alone, which must fail")
+    parser.add_argument("--floor", type=int, default=refinement.FLOOR,
+                        help="tap floor written to CTRL")
     args = parser.parse_args()
 
-    print("mode   padding   residue over the first L samples   cancelled")
+    print("mode   spread   padding   residue over the first L samples   cancelled")
     failed = 0
-    for index, (pn_mode, qam, snr_db) in enumerate(refinement.SCENARIOS):
-        padding, figures = residues(pn_mode, qam, snr_db, args.frames, 300 + index,
-                                    args.single_rail)
+    for index, (pn_mode, qam, snr_db, spread) in enumerate(refinement.SCENARIOS):
+        padding, figures = residues(pn_mode, qam, snr_db, spread, args.frames, 300 + index,
+                                    args.single_rail, args.floor)
         settled = np.nanmean(figures[args.settle:])
         padding_db = 10 * np.log10(padding / BODY_POWER)
         residue_db = 10 * np.log10(settled / BODY_POWER)
         cancelled = padding_db - residue_db
-        print(f"PN{fm.PN_LENGTHS[pn_mode]:<4d} {padding_db:+5.1f} dB   "
+        print(f"PN{fm.PN_LENGTHS[pn_mode]:<4d} {spread or 'L / 2':>6}   {padding_db:+5.1f} dB   "
               f"{-residue_db:5.1f} dB below the body{'':13s}{cancelled:5.1f} dB")
         # A mode with no settled frame that subtracted a padding has no figure, which fails.
         failed += not cancelled >= MIN_CANCELLATION_DB
@@ -85,7 +87,7 @@ def main():
     print()
     if failed:
         print(f"FAIL: the subtraction cancels less than {MIN_CANCELLATION_DB:.0f} dB of the "
-              f"padding in {failed} of {len(refinement.SCENARIOS)} modes")
+              f"padding in {failed} of {len(refinement.SCENARIOS)} channels")
         return 1
     print("PASS")
     return 0

@@ -10,32 +10,55 @@ import numpy as np
 import fde_model as fm
 import gen_cases as cases
 
+# tap floor of CTRL that the specification recommends
+FLOOR = 8
+
+# A path this strong must keep its tap in h'.
+PATH_DB = -30.0
+
+# PN mode, QAM mode, SNR, longest path delay (None for the bench's channel within L / 2)
 SCENARIOS = (
-    (0, 1, 27.0),
-    (1, 3, 30.0),
-    (2, 1, 27.0),
+    (0, 1, 27.0, None),
+    (1, 3, 30.0, None),
+    (2, 1, 27.0, None),
+    (1, 1, 27.0, 594),
+    (2, 1, 27.0, 944),
 )
 
 
-def run_channel(pn_mode, qam, snr_db, cir_error_db, frames, seed):
+def make_link(rng, snr_db, cir_error_db, spread):
+    taps = None if spread is None else cases.multipath(rng, 2 * (spread + 1))
+    return cases.Link(rng, snr_db=snr_db, cir_error_db=cir_error_db, taps=taps)
+
+
+def run_channel(pn_mode, qam, snr_db, spread, cir_error_db, frames, seed, floor):
     rng = np.random.default_rng(seed)
-    link = cases.Link(rng, snr_db=snr_db, cir_error_db=cir_error_db)
+    link = make_link(rng, snr_db, cir_error_db, spread)
     block = fm.Block()
     block.write(fm.REGISTER_EPS, cases.EPS)
     block.write(0x100, qam)
     block.write(0x104, link.sigma2())
-    block.write(fm.REGISTER_CTRL, 1)
+    block.write(fm.REGISTER_CTRL, 1 | (floor << 8))
 
+    delays = np.nonzero(np.abs(link.taps) ** 2 >= 10 ** (PATH_DB / 10))[0]
     figures = []
+    cut = 0
     length = fm.PN_LENGTHS[pn_mode]
     for burst in link.bursts([(pn_mode, qam, 1.0)] * frames):
         cir_re, cir_im = link.cir(length)
         steps = block.frame(0, pn_mode, burst["re"][:burst["count"]],
                             burst["im"][:burst["count"]], fm.burst_beats(pn_mode),
                             cir_re, cir_im, 2400)
+        h_re, h_im = steps["h_ref"]
+        cut += np.count_nonzero((h_re[delays] == 0) & (h_im[delays] == 0))
         figures.append((steps["used_q"], cases.error_db(steps["slicer_in"], burst["symbols"]),
                         cases.error_db(steps["x_ref"], burst["symbols"])))
-    return link, figures
+    return link, figures, delays.size, cut
+
+
+def settled(figures, settle):
+    values = np.array([figure[1:] for figure in figures[settle:]])
+    return 10 * np.log10(np.mean(10 ** (values / 10), axis=0))
 
 
 def main():
@@ -45,31 +68,47 @@ def main():
     parser.add_argument("--frames", type=int, default=12)
     parser.add_argument("--settle", type=int, default=4,
                         help="frames left out while the rebuilt padding converges")
+    parser.add_argument("--floor", type=int, default=FLOOR, help="tap floor written to CTRL")
     args = parser.parse_args()
 
-    worse = 0
+    failures = []
     print(f"correlator CIR error {args.cir_error_db:.1f} dB, error figures are EVM against "
-          "the symbols sent")
-    for index, (pn_mode, qam, snr_db) in enumerate(SCENARIOS):
-        link, figures = run_channel(pn_mode, qam, snr_db, args.cir_error_db, args.frames,
-                                    200 + index)
-        print(f"\nPN{fm.PN_LENGTHS[pn_mode]} {['4', '16', '32', '64'][qam]}-QAM, "
-              f"SNR {snr_db:.0f} dB, {np.count_nonzero(link.taps)} paths over "
-              f"{link.taps.size} taps")
+          f"the symbols sent, tap floor {args.floor} against floor 0")
+    for index, (pn_mode, qam, snr_db, spread) in enumerate(SCENARIOS):
+        seed = 200 + index
+        _, plain, _, _ = run_channel(pn_mode, qam, snr_db, spread, args.cir_error_db,
+                                     args.frames, seed, 0)
+        link, figures, paths, cut = run_channel(pn_mode, qam, snr_db, spread,
+                                                args.cir_error_db, args.frames, seed,
+                                                args.floor)
+        name = f"PN{fm.PN_LENGTHS[pn_mode]} {['4', '16', '32', '64'][qam]}-QAM"
+        print(f"\n{name}, SNR {snr_db:.0f} dB, {np.count_nonzero(link.taps)} paths over "
+              f"{link.taps.size} taps, {paths} of them at {PATH_DB:.0f} dB or more")
         print("frame  padding  first (step 4)  refined (x')")
         for frame, (used, first, refined) in enumerate(figures):
             print(f"{frame:5d}  {'used' if used else 'zero':7s}  {first:11.2f} dB  "
                   f"{refined:9.2f} dB")
-        settled = np.array([figure[1:] for figure in figures[args.settle:]])
-        first, refined = 10 * np.log10(np.mean(10 ** (settled / 10), axis=0))
-        verdict = "better" if refined < first else "worse"
-        print(f"frames {args.settle} to {args.frames - 1}: first {first:.2f} dB, "
-              f"refined {refined:.2f} dB, refinement {verdict} by {abs(first - refined):.2f} dB")
-        worse += refined >= first
+        first_plain, refined_plain = settled(plain, args.settle)
+        first, refined = settled(figures, args.settle)
+        gain_plain = first_plain - refined_plain
+        gain = first - refined
+        print(f"frames {args.settle} to {args.frames - 1}, floor 0: first {first_plain:.2f} dB, "
+              f"refined {refined_plain:.2f} dB, gain {gain_plain:+.2f} dB")
+        print(f"frames {args.settle} to {args.frames - 1}, floor {args.floor}: first "
+              f"{first:.2f} dB, refined {refined:.2f} dB, gain {gain:+.2f} dB, "
+              f"path taps cleared {cut}")
+        if gain <= 0:
+            failures.append(f"{name}: the refinement is {-gain:.2f} dB worse")
+        if pn_mode != 2 and spread is None and gain < gain_plain:
+            failures.append(f"{name}: gain {gain:.2f} dB below {gain_plain:.2f} dB at floor 0")
+        if cut:
+            failures.append(f"{name}: the floor cleared {cut} taps of paths at "
+                            f"{PATH_DB:.0f} dB or more")
 
     print()
-    if worse:
-        print(f"FAIL: the refinement is not better in {worse} of {len(SCENARIOS)} cases")
+    if failures:
+        for failure in failures:
+            print(f"FAIL: {failure}")
         return 1
     print("PASS")
     return 0
