@@ -1,10 +1,13 @@
 #!/bin/bash
 # Builds the testbench on copies of the RTL, each with one planted fault, and checks that the
-# registers run fails with the message that belongs to it: plant.sh [latency|gap|request ...]
+# run named for it fails with the message that belongs to it:
+# plant.sh [latency|gap|request|floor_upper|floor_lower ...]
+# PLANT_RTL names the RTL folder (rtl by default); the floor plants need the tap floor's RTL.
 set -u
 cd "$(dirname "$0")/../.."
 
 build=build/plant
+source_rtl=${PLANT_RTL:-rtl}
 plants=("$@")
 if [ ${#plants[@]} -eq 0 ]; then
   plants=(latency gap request)
@@ -15,7 +18,8 @@ for name in "${plants[@]}"; do
   rtl="$build/$name/rtl"
   rm -rf "$build/$name"
   mkdir -p "$build/$name"
-  cp -r rtl "$rtl"
+  cp -r "$source_rtl" "$rtl"
+  test=registers
 
   case $name in
     latency)
@@ -36,6 +40,20 @@ for name in "${plants[@]}"; do
         "$rtl/fde_xform.v" || exit 1
       expect='Assertion failed in .*u_xform'
       ;;
+    floor_upper)
+      # a tap with a rail at 2^level also counts as below the floor
+      perl -0pi -e 's/~\|\(re_change & upper\)/(~|(re_change & upper) | (data[17:0] == (18\x27d1 << level)))/ or die "floor\n"' \
+        "$rtl/fde_xform_floor.v" || exit 1
+      test=floor
+      expect='^ERROR .*frame 3'
+      ;;
+    floor_lower)
+      # a tap with a rail at -2^level no longer counts as below the floor
+      perl -0pi -e 's/~\|\(re_change & upper\)/(~|(re_change & upper) & (data[17:0] != (18\x27h3ffff << level)))/ or die "floor\n"' \
+        "$rtl/fde_xform_floor.v" || exit 1
+      test=floor
+      expect='^ERROR .*frame 3'
+      ;;
     *)
       echo "unknown plant $name"
       exit 1
@@ -50,8 +68,8 @@ for name in "${plants[@]}"; do
     continue
   fi
 
-  log="$build/$name/registers.log"
-  timeout 300 "$build/$name/obj/Vfde_tb" +test=registers +period_ns=0.882 > "$log" 2>&1
+  log="$build/$name/$test.log"
+  timeout 300 "$build/$name/obj/Vfde_tb" +test=$test +period_ns=0.882 > "$log" 2>&1
   line=$(grep -m 1 -e "$expect" "$log")
   if [ -n "$line" ] && ! grep -q '^BENCH PASS$' "$log"; then
     echo "$name caught: $line"
