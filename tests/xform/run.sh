@@ -24,8 +24,17 @@ build() {
 
 build "$root/rtl" "lanes$lanes"
 
-# the bank check, the store comparison and the latency limit must catch a planted fault
-for fault in bad_banks corrupt latency_limit=10; do
+# The committed saturation case must match what the generator writes.
+saturation="$root/tests/cases/kernel_saturation"
+python3 "$root/tests/xform/make_vectors.py" --saturation "$work/kernel_saturation" > /dev/null
+if ! diff -r "$saturation" "$work/kernel_saturation" > /dev/null; then
+    echo "tests/cases/kernel_saturation differs from what make_vectors.py --saturation writes"
+    exit 1
+fi
+
+# The bank check, the store comparison, the latency limit and the saturation check must catch a
+# planted fault. fft_y stays well inside the bounds.
+for fault in bad_banks corrupt latency_limit=10 saturation; do
     if "$bench" +vectors="$work/vectors" +case=fft_y +"$fault" > "$work/fault_$fault.log" 2>&1 ||
         ! grep -q "^BENCH FAIL$" "$work/fault_$fault.log"; then
         echo "the bench did not catch +$fault, see $work/fault_$fault.log"
@@ -54,6 +63,13 @@ if ! grep -q "^BENCH FAIL$" "$log" || [ "$(grep -c "kernel latency [0-9]*, expec
 fi
 
 status=0
-"$bench" +vectors="$work/vectors" "$@" > "$work/run_lanes$lanes.log" 2>&1 || status=$?
+"$bench" +vectors="$work/vectors" "$@" > "$work/run_lanes$lanes.log" 2>&1 || status=1
 cat "$work/run_lanes$lanes.log"
-[ $status -eq 0 ] && grep -q "^BENCH PASS$" "$work/run_lanes$lanes.log"
+grep -q "^BENCH PASS$" "$work/run_lanes$lanes.log" || status=1
+
+# kernel saturation: both bounds in every pass, lane and part
+log="$work/saturation_lanes$lanes.log"
+"$bench" +vectors="$saturation" +saturation > "$log" 2>&1 || status=1
+cat "$log"
+grep -q "^BENCH PASS$" "$log" || status=1
+exit $status

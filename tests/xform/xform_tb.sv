@@ -178,6 +178,38 @@ module xform_tb;
         end
     end
 
+    // kernel outputs at the bounds, by pass, lane, part and sign (+131071, then -131072)
+    // +saturation requires both bounds in every pass, lane and part of a case.
+    bit saturation = 0;
+    int current_pass = 0;
+    int bound_count [0:5][0:1][0:1][0:1];
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : bounds
+        always @(posedge clk) begin
+            if (rst_n && dut.lanes[lane].present.u_kernel.out_valid) begin
+                for (int part = 0; part < 2; part++) begin
+                    automatic logic [17:0] value = dut.lanes[lane].present.u_kernel.out_data[18 * part +: 18];
+                    if (value == 18'h1ffff) begin
+                        bound_count[current_pass][lane][part][0]++;
+                    end
+                    if (value == 18'h20000) begin
+                        bound_count[current_pass][lane][part][1]++;
+                    end
+                end
+            end
+        end
+    end
+
+    function automatic int bound_total(input int pass_index, input int sign);
+        int total = 0;
+        for (int lane = 0; lane < 2; lane++) begin
+            for (int part = 0; part < 2; part++) begin
+                total += bound_count[pass_index][lane][part][sign];
+            end
+        end
+        return total;
+    endfunction
+
     // images
     reg [35:0] stores_image [0:3*POINTS-1];
     reg [35:0] passes_image [0:6*POINTS-1];
@@ -237,6 +269,10 @@ module xform_tb;
             passes_image[POINTS / 2] = ~passes_image[POINTS / 2];
         end
         load_stores();
+        current_pass = 0;
+        foreach (bound_count[p, lane, part, sign]) begin
+            bound_count[p][lane][part][sign] = 0;
+        end
 
         @(negedge clk);
         step_op = op[1:0];
@@ -261,6 +297,7 @@ module xform_tb;
             if (LANES == 1) begin
                 period = 2 * period;
             end
+            current_pass = p;
             first_read = -1;
             first_write = -1;
             writes_before = write_count;
@@ -300,6 +337,32 @@ module xform_tb;
             $display("  %s: step_done %0d cycles after step_start", name, done_edge - launch_edge);
         end
 
+        begin
+            int positive = 0;
+            int negative = 0;
+            for (int p = 0; p < passes; p++) begin
+                positive += bound_total(p, 0);
+                negative += bound_total(p, 1);
+                if (saturation) begin
+                    $display("  %s pass %0d: %0d outputs at +131071, %0d at -131072", name, p, bound_total(p, 0),
+                             bound_total(p, 1));
+                    for (int lane = 0; lane < LANES; lane++) begin
+                        for (int part = 0; part < 2; part++) begin
+                            for (int sign = 0; sign < 2; sign++) begin
+                                if (bound_count[p][lane][part][sign] == 0) begin
+                                    $display("  %s pass %0d lane %0d %s: no output at %s", name, p, lane,
+                                             part ? "im" : "re", sign ? "-131072" : "+131071");
+                                    case_errors++;
+                                end
+                            end
+                        end
+                    end
+                end
+            end
+            $display("  %s: kernel outputs at the bounds, %0d at +131071 and %0d at -131072", name, positive,
+                     negative);
+        end
+
         for (int w = 0; w < 3 * WORDS; w++) begin
             if (pn[w] !== pn_after[w]) begin
                 if (case_errors < 8) begin
@@ -326,6 +389,7 @@ module xform_tb;
         string only;
         string name;
         string targets;
+        string line;
         int file;
         int op, home, partner, shift_field, zero_limit, last_op, window, chan, qam, passes;
         longint mmse_c;
@@ -343,6 +407,7 @@ module xform_tb;
             $display("kernel latency limit %0d", latency_limit);
         end
         corrupt = $test$plusargs("corrupt");
+        saturation = $test$plusargs("saturation");
 
         repeat (4) @(posedge clk);
         rst_n = 1'b1;
@@ -354,8 +419,16 @@ module xform_tb;
             $display("BENCH FAIL");
             $finish;
         end
-        while ($fscanf(file, "%s %d %d %d %d %d %d %d %d %d %d %d %s\n", name, op, home, partner, shift_field,
-                       zero_limit, last_op, window, chan, qam, mmse_c, passes, targets) == 13) begin
+        while ($fgets(line, file) != 0) begin
+            if (line.len() == 0 || line[0] == "#" || line[0] == "\n") begin
+                continue;
+            end
+            if ($sscanf(line, "%s %d %d %d %d %d %d %d %d %d %d %d %s", name, op, home, partner, shift_field,
+                        zero_limit, last_op, window, chan, qam, mmse_c, passes, targets) != 13) begin
+                $display("cannot read the case line: %s", line);
+                errors++;
+                continue;
+            end
             if (only == "" || only == name) begin
                 run_case(folder, name, op, home, partner, shift_field, zero_limit, last_op, window, chan, qam,
                          mmse_c, passes, targets, corrupt);
