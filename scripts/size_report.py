@@ -50,7 +50,8 @@ PORT_UNITS = [
 # Registers that the RTL writes as copies of another, to cut its loads, as selects and shifts
 # or as multiplier operands. Each pattern is one family, and its groups name the instance of
 # the family (the lane, say). Within an instance every flop beyond the first with the same D
-# and clock is a copy.
+# and clock is a copy. A register that loads on an enable feeds its own output back into its D,
+# so the copies of such a family ("bit") are the flops beyond the first with the same bit.
 KERNEL = r"(u_xform\.lanes\[\d\]\.present\.u_kernel)\."
 LANE = r"(u_xform\.lanes\[\d\]\.present)\."
 MMSE = r"(u_xform\.lanes\[\d\]\.present\.u_mmse)\."
@@ -59,13 +60,15 @@ COPY_FAMILIES = [
     (KERNEL + r"twiddle_route", "select"),
     (KERNEL + r"point_route", "select"),
     (KERNEL + r"shift_(?:re|im)_(?:low|middle|high)", "select"),
-    (KERNEL + r"(?:operand_)?slot_a", "select"),
+    (KERNEL + r"(?:operand_|constant_)?slot_a", "select"),
     (KERNEL + r"(?:point_position|operand_position|turn_position)", "select"),
     (KERNEL + r"control_first", "select"),
     (KERNEL + r"control_negate", "select"),
     (KERNEL + r"control_snapshot", "select"),
+    (KERNEL + r"control_(?:load|direct)", "select"),
     (KERNEL + r"(drain1_pair2|drain2_output0|drain2_pair1|drain4_output0)", "select"),
     (KERNEL + r"(zero_first|zero_take_sum)", "select"),
+    (KERNEL + r"round_(re|im)", "select"),
     (KERNEL + r"operand_(?:high|low)\[(\d)\]", "operand"),
     (KERNEL + r"constant_(?:bottom|middle|top)\[(\d)\]", "operand"),
     (LANE + r"read_select_2", "select"),
@@ -73,6 +76,7 @@ COPY_FAMILIES = [
     (LANE + r"point_twiddle_(?:cos|sin)_(?:low|high)", "select"),
     (LANE + r"equalize_route", "select"),
     (LANE + r"source_(?:re|im)_(?:low|high)", "select"),
+    (r"(u_xform)\.lanes\[\d\]\.present\.slicer_qam", "select", "bit"),
     (r"(u_xform)\.launch(?:_settings)?", "select"),
     (r"(u_xform)\.write_data_select\[(\d)\]", "select"),
     (r"(u_xform)\.pn_data_select\[(\d)\]", "select"),
@@ -306,7 +310,7 @@ def attribute_gates(cells, library, outputs):
 
 
 def find_copies(cells):
-    families = [re.compile(pattern + r"(?:\[\d+\])?\$") for pattern, _ in COPY_FAMILIES]
+    families = [re.compile(pattern + r"(?:\[(\d+)\])?\$") for pattern, *_ in COPY_FAMILIES]
     members = defaultdict(list)
     matched = Counter()
     for cell in cells:
@@ -315,18 +319,20 @@ def find_copies(cells):
         for number, family in enumerate(families):
             found = family.match(cell["name"])
             if found:
-                members[(number, found.groups())].append(cell)
+                members[(number, found.groups()[:-1])].append((found.groups()[-1], cell))
                 matched[number] += 1
                 break
-    for number, (pattern, _) in enumerate(COPY_FAMILIES):
+    for number, (pattern, *_) in enumerate(COPY_FAMILIES):
         if matched[number] == 0:
             fail(f"no register matches the copy family {pattern}")
 
     kinds = Counter()
     for (number, _), group in members.items():
+        by_bit = COPY_FAMILIES[number][2:] == ("bit",)
         seen = set()
-        for cell in group:
-            key = (tuple(cell["pins"]["D"]), tuple(cell["pins"]["CLK"]))
+        for bit, cell in group:
+            source = bit if by_bit else tuple(cell["pins"]["D"])
+            key = (source, tuple(cell["pins"]["CLK"]))
             if key in seen:
                 cell["copy"] = True
                 kinds[COPY_FAMILIES[number][1]] += 1
