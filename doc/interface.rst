@@ -134,7 +134,10 @@ two-cycle ERROR response and has no effect. Reserved bits read as zero.
 =====================  ====  ======  =========================================================
 address                name  access  fields
 =====================  ====  ======  =========================================================
-0x000                  CTRL  RW      bit 0 ENABLE: the streams run while set
+0x000                  CTRL  RW      bit 0 ENABLE: the streams run while set;
+                                     bits 11:8 FLOOR: taps of h' whose parts both lie in
+                                     [-2^FLOOR, 2^FLOOR) are cleared, 0 clears none
+                                     (version 1.1 and later; reserved in 1.0)
 0x004                  STAT  RW1C    bit 0 FRAME_LENGTH, bit 1 CIR_LENGTH, bit 2 CHANNEL,
                                      bit 3 PN_CODE, bit 4 CIR_LATE (sticky, write 1 to clear);
                                      bit 8 BUSY (read only, a frame is in the block)
@@ -152,7 +155,11 @@ All registers reset to zero on a core reset. Clearing ENABLE stops new bursts an
 being taken; a burst or CIR already begun runs to its last marker, and a frame in the block runs
 to its end. FRAMES counts a frame at its first beat. A channel's CFG and SIG and the EPS register are
 latched at its frame's first beat, so a write takes effect at that channel's next frame. A
-write in the same cycle as the first beat is seen by the next frame, not this one.
+write in the same cycle as the first beat is seen by the next frame, not this one. FLOOR is
+taken by the edge that ends cycle 60,037 of a frame, when the last pass of step 6 is launched,
+so a write that reaches CTRL before that edge applies to the frame in the block and a later
+one to the next frame. ENABLE and FLOOR share CTRL, so a driver that sets ENABLE writes FLOOR
+in the same access.
 
 Where requests meet
 ===================

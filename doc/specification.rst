@@ -2,7 +2,7 @@
 rockfish-fde: frequency-domain equalizer
 ===========================================
 
-:Version: 1.0
+:Version: 1.1
 
 The block equalizes the DTMB single-carrier frames of six receiver channels, one frame at a
 time, in fixed slots. For each frame it folds the PN padding onto the frame head, transforms
@@ -229,6 +229,49 @@ PN595 ``q[m] = rs(Sr[m], 1, 18) + j rs(Si[m], 1, 18)``. For PN420 and PN945 the 
 turns this into ``q[m] = rs(Sr[m] - Si[m], 1, 18) + j rs(Sr[m] + Si[m], 1, 18)``. The shift of 1
 follows from the chip amplitude 2^13 and the tap scale 2^14.
 
+Tap floor
+=========
+
+The refined estimate h' carries the noise of H' in every one of its L taps, while a channel has
+a handful of paths. In version 1.0 that noise came back twice: in H'', which the second
+equalization divides by, and in the rebuilt padding, where PN420 and PN945 carry it at twice the
+body's power over up to 945 taps. In PN945 the refined output was then worse than the first
+equalization.
+
+From version 1.1 the last pass of step 6 clears every tap of h' whose I and Q parts both lie in
+[-2^n, 2^n) before it is written to B and to P, where n is the FLOOR field of CTRL. In terms of
+the bits, a tap is cleared when bits 17 down to n of each part all equal its sign bit. FLOOR = 0,
+the reset value, clears no tap, which is the behaviour of version 1.0. Taps at n >= L are zeroed
+as before, so the floor only acts below L.
+
+At the scale of h (a tap of 1.0 is 2^14), FLOOR = 8 clears what is below 1/64 of the channel's
+unit gain on both rails, 36 dB under it. We recommend 8. The model's noise floor of h' lies
+between 2^5 and 2^6 with the correlator error of the test cases, and a path that matters for the
+equalization is far above 2^8. The refinement check (``model/refinement.py``) runs the three PN
+modes over channels within L / 2 and two channels whose paths reach 594 and 944 taps, twelve
+frames each, and compares frames 4 to 11 against the symbols sent:
+
+=============================  ================  ==================  ==================
+channel                        first, FLOOR = 0  refined, FLOOR = 0  refined, FLOOR = 8
+=============================  ================  ==================  ==================
+PN420 16-QAM, 136 taps         -21.94 dB         -24.03 dB           -25.78 dB
+PN595 64-QAM, 207 taps         -19.90 dB         -21.09 dB           -25.39 dB
+PN945 16-QAM, 94 taps          -16.63 dB         -15.37 dB           -23.15 dB
+PN595 16-QAM, 561 taps         -21.80 dB         -23.52 dB           -25.61 dB
+PN945 16-QAM, 844 taps         -18.12 dB         -17.11 dB           -24.73 dB
+=============================  ================  ==================  ==================
+
+With FLOOR = 8 the first equalization gains too, as the padding it subtracts is cleaner (PN945
+over 94 taps: -19.54 dB), and the refinement gains 3.35 to 5.15 dB in every channel. No tap of a
+path at -30 dB of the channel's power or more was cleared in these runs. The padding residue in
+the frame head (``model/padding_residue.py``) goes from 15.7 to 34.8 dB below the body in PN945.
+
+The test reads the kernel's output in the cycle that it is written, and the clear of each
+quarter word is registered alongside the write data and applied on the way to the stores, so
+the schedule and the latency are those of version 1.0. Each lane decodes FLOOR into the mask of
+bits that must equal the sign when a pass is launched. The value that counts for a frame is the
+one in CTRL when the last pass of step 6 is launched, by the edge that ends cycle 60,037 of the frame.
+
 Front end
 =========
 
@@ -356,8 +399,9 @@ step  work                                               stores            start
 3     equalize X = Y H* / (\|H\|^2 + sigma^2)            A, C -> B         25,412   27,364
 4     IFFT of X, slicer on the last pass (x^ in B)       B <-> C           27,364   38,884
 5     FFT of x^, last pass forms H' with Y from A        B <-> C, A        38,884   50,436
-6     IFFT of H', taps n >= L zeroed, taps n < L also    B <-> C, P        50,436   61,956
-      written to the channel's P region as h'
+6     IFFT of H', taps n >= L and taps under the floor   B <-> C, P        50,436   61,956
+      zeroed, taps n < L also written to the channel's
+      P region as h'
 7     FFT of h' (H'' rests in B)                         B <-> C           61,956   73,476
 8     equalize X' = Y H''* / (\|H''\|^2 + sigma^2)       A, B -> C         73,476   75,428
 9     IFFT of X' (x' rests in C)                         C <-> A           75,428   86,948
