@@ -331,6 +331,9 @@ the first output straight from accumulators 0 and 1. Output 0 is taken with the 
 since the next butterfly's first sum replaces it a cycle later. The align rank also decides the
 saturation of each part and the carry into bit 9, so the output rank only increments two 9-bit
 halves and selects. The pass settings are copied from the transform control at each pass.
+The transform control loads the kernel's radix, direction and shift at the edge that ends the
+launch cycle of a pass, so they hold the pass's values from the next cycle until the next launch,
+before the pass's first point reaches the kernel.
 
 ========  ==================================================  =========
 rank      computes                                            registers
@@ -456,6 +459,15 @@ gate. Each enable is ORed with the core reset, so a gate is open while the core 
 the gated flops take their synchronous reset. Without that, a gate that powers up closed would
 leave its unit unknown. The test enable of every gate is ``scan_en``, so every gate is open
 while the chains shift.
+
+The requests of the transform engine, the padding rebuild and the output rise with the unit's
+start and stay high for 31 cycles past its done, so that the unit's last store requests, pulses
+and valid outputs are back at rest before its gate closes. From the 32nd cycle after done the
+request is low until the next start. The transform engine's request starts with step 1 and
+ends after the done of step 9, since the steps of a frame follow each other. The front end's
+request is high while the block is free, so that it sees ENABLE and new bursts, while it has a
+stream, pipeline or store request in progress, and in the cycle that ends a frame, so that it
+can raise ``fr_ready``.
 
 Resets
 ------
@@ -759,3 +771,56 @@ routing at the macro corners (record r06). That left 2.49% in r10, worst at a cl
 the end of a row segment east of C1, 9.5 um of rail from the next M5 pair, which alone carried
 8.6 of the 17.4 mV. The rail-end pairs took the drop of that layout's cells and power to 1.60%
 (record r12). The drop of the final layout is in ``runs/``.
+
+Verification
+============
+
+The top-level testbench (``tb/``) drives the cases of ``tests/cases`` and checks the ports
+against the model's symbols and the rules of :doc:`interface`. A few faults change nothing at
+the ports, such as a clock gate that stays open or a setting that is loaded a cycle later than
+planned but still before it is used. The RTL holds assertions for these, which every RTL
+simulation evaluates and synthesis ignores:
+
+=========  =================================  =================================================
+module     assertions                         rule
+=========  =================================  =================================================
+fde        ``*_gate_check``                   with ``scan_en`` low, a gated clock edge comes only
+                                              with its unit's request or in reset
+fde_seq    ``*_request_end``,                 each of the three requests is low from the 32nd
+           ``*_request_rest``                 cycle after its unit's done, and rises again only
+                                              with a start
+fde_xform  ``kernel_settings_check``          the kernel has the launched pass's radix,
+                                              direction and shift from the cycle after the launch
+fde_xform  (unnamed)                          one request per macro a cycle, and the slicer's
+                                              and equalizer's strobes on time
+=========  =================================  =================================================
+
+``tests/bench/plant.sh`` builds the bench on copies of the RTL that each hold one planted fault
+and checks that the ``registers`` run fails with the message that belongs to it. The plants
+``gate``, ``tail`` and ``settings`` are the three faults below.
+
+The sign-off's mutant check simulates the design as it rebuilds it, without assertions, so
+these three of its mutants survive. None of them changes any output port in any cycle:
+
+- The output gate's test enable inverted. In functional mode the output unit is then clocked
+  in every cycle, and with ``scan_en`` high it follows its request. The request covers the unit
+  from its start to 32 cycles after its done, and its outputs are at rest from the second cycle
+  after done. An idle output unit clocked on holds every output: ``sym_valid``, ``sym_first``
+  and ``done`` stay low, ``sym_i`` and ``sym_q`` are loaded with zero while no symbol is valid,
+  ``sym_chan`` and the point counter load only at a start, and its store requests stay zero.
+  Its data and rounding registers move, but a start reloads them before a valid symbol reads
+  them.
+- The transform engine's tail counter counting on from zero. The engine's request then comes
+  back for 31 of every 32 cycles while it is idle, much as ``scan_en`` high keeps every gate
+  open. An idle engine has ``step_busy`` low and its index generators inactive, so
+  its store requests, write strobes and ``step_done`` are registered from zero. The read data,
+  kernel and equalizer registers that move are ignored while their valid flags are low, and a
+  launch reloads the settings and counters before they are used.
+- The kernel shift loaded in every cycle but the launch's, so a new step's shift arrives one
+  cycle late. Every transform has one shift for all six passes (Pass shifts), so only a step's
+  first launch changes it, and the kernel first uses the shift when the pass's first butterfly
+  reaches the align rank, near the end of the kernel's 12 to 16 cycles.
+
+With each of the three mutants on, all eleven bench runs, with ``scan_en`` low and again with
+it held high, gave the same value on every output in every ``clk`` and ``hclk`` cycle as the
+design without it.

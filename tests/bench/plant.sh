@@ -1,8 +1,10 @@
 #!/bin/bash
 # Builds the testbench on copies of the RTL, each with one planted fault, and checks that the
 # run named for it fails with the message that belongs to it:
-# plant.sh [latency|gap|request|floor_upper|floor_lower ...]
-# PLANT_RTL names the RTL folder (rtl by default); the floor plants need the tap floor's RTL.
+# plant.sh [latency|gap|request|gate|tail|settings|floor_upper|floor_lower ...]
+# PLANT_RTL names the RTL folder (rtl by default). The gate, tail and settings plants are caught
+# by assertions of release 1.1, and the floor plants need its tap floor, so these six take
+# PLANT_RTL=build/eco1/src/rtl.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -39,6 +41,25 @@ for name in "${plants[@]}"; do
       perl -0pi -e 's/macro_mask\(read_store, read_index\[lane\]\[0\]\)/macro_mask(read_store, read_index[0][0])/ or die "read_request\n"' \
         "$rtl/fde_xform.v" || exit 1
       expect='Assertion failed in .*u_xform'
+      ;;
+    gate)
+      # the output unit's gate takes scan_en inverted, so it runs in every functional cycle
+      perl -0pi -e 's/(u_output_clkgate \(\n.*\n.*\n\s*\.test_enable \()scan_en/${1}~scan_en/ or die "test_enable\n"' \
+        "$rtl/fde.v" || exit 1
+      expect='Assertion failed in .*output_gate_check'
+      ;;
+    tail)
+      # the tail counter wraps from zero, so an idle unit's request comes back without a start
+      perl -0pi -e 's/else if \(tail != 5\x27d0\) begin/else if (1\x27b1) begin/ or die "tail\n"' \
+        "$rtl/fde_seq_tail.v" || exit 1
+      expect='Assertion failed in .*request_rest'
+      ;;
+    settings)
+      # the kernel shift loads in every cycle but the launch's, so it takes a new step's value
+      # a cycle late
+      perl -0pi -e 's/\n\s*kernel_shift <= pass_shift;// or die "kernel_shift\n"; s/(kernel_inverse <= op == OP_IFFT;\n        end\n)/${1}        if (!launch_settings[0]) begin\n            kernel_shift <= pass_shift;\n        end\n/ or die "kernel_shift\n"' \
+        "$rtl/fde_xform.v" || exit 1
+      expect='Assertion failed in .*kernel_settings_check'
       ;;
     floor_upper)
       # a tap with a rail at 2^level also counts as below the floor
