@@ -139,12 +139,13 @@ $(GDS_DONE): | $(ECO_DONE)
 
 # Hand-off views of the final layout in one folder: the layout and abstract, the routed
 # netlist and its parasitics, the constraints of both modes, and a timing model for each
-# corner, each corner in a session of its own
+# mode and corner, each in a session of its own
 $(VIEWS_DONE): | $(GDS_DONE)
 	rm -rf $(FLOW_DIR)/views $(HANDOFF_DIR)
 	mkdir -p $(FLOW_DIR)/views $(HANDOFF_DIR)
-	for corner in none slow fast; do \
-		VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) flow/views.tcl 2>&1 | tee -a $(FLOW_DIR)/views/views.log || exit 1; \
+	for view in "none none" "func slow" "func fast" "shift slow" "shift fast"; do \
+		set -- $$view; \
+		VIEW_MODE=$$1 VIEW_CORNER=$$2 HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) flow/views.tcl 2>&1 | tee -a $(FLOW_DIR)/views/views.log || exit 1; \
 	done
 	! grep -E '$(PNR_FAILS)' $(FLOW_DIR)/views/views.log
 	cp $(FINAL_GDS) $(FLOW_DIR)/eco/$(DESIGN)_final.v $(FLOW_DIR)/eco/$(DESIGN)_final.spef $(FINAL_DEF) $(HANDOFF_DIR)/

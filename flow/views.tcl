@@ -1,5 +1,6 @@
-# Hand-off views of the final layout: a timing model for one corner (VIEW_CORNER slow or
-# fast), or with VIEW_CORNER none the abstract LEF and the constraints of both modes
+# Hand-off views of the final layout: a timing model for one mode (VIEW_MODE func or shift)
+# and corner (VIEW_CORNER slow or fast), or with VIEW_CORNER none the abstract LEF and the
+# constraints of both modes
 
 source flow/settings.tcl
 
@@ -37,7 +38,14 @@ if {$corner eq "none"} {
 
 set ::clock_tree_built 1
 set ::timing_view 1
-read_sdc constraints/fde_func.sdc
+set mode $env(VIEW_MODE)
+read_sdc constraints/fde_$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $result_dir/eco/${design}_final.spef
-write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+
+# The functional models keep the names they were released with.
+set model ${design}_$corner
+if {$mode ne "func"} {
+    set model ${design}_${mode}_$corner
+}
+write_timing_model -library_name $model $view_dir/$model.lib
