@@ -36,14 +36,19 @@ CTS_DONE = $(FLOW_DIR)/cts/done.$(CTS_KEY)
 ROUTE_DONE = $(FLOW_DIR)/route/done.$(ROUTE_KEY)
 ECO_DONE = $(FLOW_DIR)/eco/done.$(ECO_KEY)
 GDS_DONE = $(FLOW_DIR)/gds/done.$(GDS_KEY)
-VIEWS_DONE = $(FLOW_DIR)/views/done.$(VIEWS_KEY)
+VIEWS_DONE = $(VIEWS_LOG)/done.$(VIEWS_KEY)
 
 PLACED_DEF = $(FLOW_DIR)/place/$(DESIGN)_placed.def
 FLOORPLAN_DEF = $(FLOW_DIR)/floorplan/$(DESIGN)_floorplan.def
 ROUTED_DEF = $(FLOW_DIR)/route/$(DESIGN)_final.def
 FINAL_DEF = $(FLOW_DIR)/eco/$(DESIGN)_final.def
 FINAL_GDS = $(FLOW_DIR)/eco/$(DESIGN)_final.gds
+
+# Hand-off views are written from the final database in VIEWS_SOURCE into HANDOFF_DIR, with
+# their logs beside the source folder. A later layout sets both on make's command line.
+VIEWS_SOURCE = $(FLOW_DIR)/eco
 HANDOFF_DIR = build/handoff
+VIEWS_LOG = $(dir $(VIEWS_SOURCE))views
 
 # The GDS merge takes its technology, LEFs and cell layouts from the flow settings.
 GDS_INPUTS = $(shell echo 'source flow/settings.tcl; puts "--lyt $$klayout_tech --lef [concat $$tech_lef $$cell_lefs $$macro_lefs] --gds $$cell_gds --allow-empty $$macro_cell"' | tclsh)
@@ -141,20 +146,21 @@ $(GDS_DONE): | $(ECO_DONE)
 # netlist and its parasitics, the constraints of both modes, and a timing model for each
 # mode and corner, each in a session of its own
 $(VIEWS_DONE): | $(GDS_DONE)
-	rm -rf $(FLOW_DIR)/views $(HANDOFF_DIR)
-	mkdir -p $(FLOW_DIR)/views $(HANDOFF_DIR)
+	rm -rf $(VIEWS_LOG) $(HANDOFF_DIR)
+	mkdir -p $(VIEWS_LOG) $(HANDOFF_DIR)
 	for view in "none none" "func slow" "func fast" "shift slow" "shift fast"; do \
 		set -- $$view; \
-		VIEW_MODE=$$1 VIEW_CORNER=$$2 HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) flow/views.tcl 2>&1 | tee -a $(FLOW_DIR)/views/views.log || exit 1; \
+		VIEW_MODE=$$1 VIEW_CORNER=$$2 VIEW_SOURCE=$(VIEWS_SOURCE) HANDOFF_DIR=$(HANDOFF_DIR) \
+			$(PNR) flow/views.tcl 2>&1 | tee -a $(VIEWS_LOG)/views.log || exit 1; \
 	done
-	! grep -E '$(PNR_FAILS)' $(FLOW_DIR)/views/views.log
-	cp $(FINAL_GDS) $(FLOW_DIR)/eco/$(DESIGN)_final.v $(FLOW_DIR)/eco/$(DESIGN)_final.spef $(FINAL_DEF) $(HANDOFF_DIR)/
+	! grep -E '$(PNR_FAILS)' $(VIEWS_LOG)/views.log
+	cp $(addprefix $(VIEWS_SOURCE)/$(DESIGN)_final.,gds v spef def) $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
 	touch $@
 
 # the hand-off views read as the receiver top reads them
 handoff: views
-	HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) scripts/handoff_check.tcl 2>&1 | tee $(FLOW_DIR)/views/handoff_check.log
+	HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) scripts/handoff_check.tcl 2>&1 | tee $(VIEWS_LOG)/handoff_check.log
 
 # the whole sign-off on the routed design, then the project's own checks
 # SIGNOFF_ARGS takes --record or --release.

@@ -1,10 +1,11 @@
-# Hand-off views of the final layout: a timing model for one mode (VIEW_MODE func or shift)
-# and corner (VIEW_CORNER slow or fast), or with VIEW_CORNER none the abstract LEF and the
-# constraints of both modes
+# Hand-off views of the final layout in VIEW_SOURCE: a timing model for one mode (VIEW_MODE
+# func or shift) and corner (VIEW_CORNER slow or fast), or with VIEW_CORNER none the abstract
+# LEF and the constraints of both modes
 
 source flow/settings.tcl
 
 set corner $env(VIEW_CORNER)
+set source_dir $env(VIEW_SOURCE)
 set view_dir $env(HANDOFF_DIR)
 file mkdir $view_dir
 
@@ -22,7 +23,7 @@ if {$corner eq "fast"} {
 foreach lib [concat $libs $macro_libs] {
     read_liberty $lib
 }
-read_db $result_dir/eco/${design}_final.odb
+read_db $source_dir/${design}_final.odb
 
 if {$corner eq "none"} {
     set ::clock_tree_built 1
@@ -41,7 +42,7 @@ set ::timing_view 1
 set mode $env(VIEW_MODE)
 read_sdc constraints/fde_$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef $result_dir/eco/${design}_final.spef
+read_spef $source_dir/${design}_final.spef
 
 # The functional models keep the names they were released with.
 set model ${design}_$corner
