@@ -21,7 +21,8 @@ set budgets {
 }
 # clocks and asynchronous resets
 set unbudgeted_ports {clk hclk rst_n hresetn}
-set example_ports {fr_valid cir_last hwdata[0] fr_ready sym_i[0] hrdata[0]}
+set example_ports(func) {fr_valid cir_last hwdata[0] fr_ready sym_i[0] hrdata[0]}
+set example_ports(shift) {scan_en scan_in[0] scan_in[15] scan_out[0] scan_out[15]}
 # The models' tables are read at 20 ps transitions and at each output's load in the SDC.
 set transition 20
 
@@ -30,6 +31,9 @@ set transition 20
 suppress_message ORD 2011
 suppress_message STA 1212
 suppress_message STA 1010
+# The reader pairs the models' cells of one name across libraries and warns of every arc
+# that only the shift models have.
+suppress_message STA 1111
 
 set failures {}
 proc verdict {item problems} {
@@ -92,7 +96,8 @@ if {[info exists ::env(HANDOFF_CORNER)] && $::env(HANDOFF_CORNER) eq "fast"} {
 }
 
 # inputs
-set views {fde.lef fde_final.def fde_final.gds fde_final.v fde_final.spef fde_slow.lib fde_fast.lib fde_func.sdc fde_shift.sdc}
+set views {fde.lef fde_final.def fde_final.gds fde_final.v fde_final.spef fde_slow.lib fde_fast.lib fde_shift_slow.lib
+    fde_shift_fast.lib fde_func.sdc fde_shift.sdc}
 set missing {}
 foreach view $views {
     if {![file readable $view_dir/$view]} {
@@ -217,43 +222,52 @@ odb::dbDatabase_destroy $lef_db
 odb::dbDatabase_destroy $def_db
 
 # SDC: the port budgets as plain delays, maximum only
-set budget_of [dict create]
-set load_of [dict create]
-set clock_figures [dict create]
-set sdc [open $view_dir/${design}_func.sdc]
-while {[gets $sdc line] >= 0} {
-    if {[regexp {^set_(input|output)_delay ([0-9.]+) -clock \[get_clocks \{(\w+)\}\] -max .*\[get_ports \{(\S+)\}\]$} $line -> kind delay clock port]} {
-        dict set budget_of $port [list $clock $delay]
-    } elseif {[regexp {^set_load -pin_load ([0-9.]+) \[get_ports \{(\S+)\}\]$} $line -> load port]} {
-        dict set load_of $port $load
-    } elseif {[regexp {^create_clock -name (\w+) -period ([0-9.]+)} $line -> clock period]} {
-        dict set clock_figures $clock period $period
-    } elseif {[regexp {^set_clock_uncertainty -(setup|hold) ([0-9.]+) (\w+)$} $line -> check value clock]} {
-        dict set clock_figures $clock $check $value
-    }
-}
-close $sdc
-set problems {}
-dict for {port budget} $budget_of {
-    set expected {}
-    foreach {pattern delay} $budgets {
-        if {[regexp $pattern $port]} {
-            set expected $delay
-            break
+proc read_constraints {file} {
+    set budget_of [dict create]
+    set load_of [dict create]
+    set clock_figures [dict create]
+    set sdc [open $file]
+    while {[gets $sdc line] >= 0} {
+        if {[regexp {^set_(input|output)_delay ([0-9.]+) -clock \[get_clocks \{(\w+)\}\] -max .*\[get_ports \{(\S+)\}\]$} $line -> kind delay clock port]} {
+            dict set budget_of $port [list $clock $delay]
+        } elseif {[regexp {^set_load -pin_load ([0-9.]+) \[get_ports \{(\S+)\}\]$} $line -> load port]} {
+            dict set load_of $port $load
+        } elseif {[regexp {^create_clock -name (\w+) -period ([0-9.]+)} $line -> clock period]} {
+            dict set clock_figures $clock period $period
+        } elseif {[regexp {^set_clock_uncertainty -(setup|hold) ([0-9.]+) (\w+)$} $line -> check value clock]} {
+            dict set clock_figures $clock $check $value
         }
     }
-    if {$expected eq "" || abs([lindex $budget 1] - $expected) > 0.01} {
-        lappend problems "$port has a budget of [lindex $budget 1] ps, expected $expected"
-    }
+    close $sdc
+    return [list $budget_of $load_of $clock_figures]
 }
-dict for {name pin} $def_pins {
-    if {[lindex $pin 0] ne "INOUT" && ![dict exists $budget_of $name] && $name ni $unbudgeted_ports} {
-        lappend problems "$name has no budget"
+
+set problems {}
+foreach mode {func shift} {
+    set constraints($mode) [read_constraints $view_dir/${design}_$mode.sdc]
+    lassign $constraints($mode) budget_of load_of clock_figures
+    dict for {port budget} $budget_of {
+        set expected {}
+        foreach {pattern delay} $budgets {
+            if {[regexp $pattern $port]} {
+                set expected $delay
+                break
+            }
+        }
+        if {$expected eq "" || abs([lindex $budget 1] - $expected) > 0.01} {
+            lappend problems "$mode: $port has a budget of [lindex $budget 1] ps, expected $expected"
+        }
     }
-}
-puts "sdc: [dict size $budget_of] ports with a budget, [dict size $load_of] with a load"
-dict for {clock settings} $clock_figures {
-    puts [format "sdc: %s period %g ps, uncertainty %g ps setup and %g ps hold" $clock {*}[dict values $settings]]
+    dict for {name pin} $def_pins {
+        if {[lindex $pin 0] ne "INOUT" && ![dict exists $budget_of $name] && $name ni $unbudgeted_ports} {
+            lappend problems "$mode: $name has no budget"
+        }
+    }
+    set prefix [expr {$mode eq "func" ? "sdc" : "sdc $mode"}]
+    puts "$prefix: [dict size $budget_of] ports with a budget, [dict size $load_of] with a load"
+    dict for {clock settings} $clock_figures {
+        puts [format "%s: %s period %g ps, uncertainty %g ps setup and %g ps hold" $prefix $clock {*}[dict values $settings]]
+    }
 }
 verdict sdc $problems
 
@@ -269,7 +283,7 @@ verdict "setup at SS" $problems
 
 # The block's own slack from or to each example port, for the models below.
 set port_slack [dict create]
-foreach port $example_ports {
+foreach port $example_ports(func) {
     set direction [get_property [get_ports $port] direction]
     set from_to [expr {$direction eq "input" ? "-from" : "-to"}]
     set path [find_timing_paths $from_to [get_ports $port] -path_delay max]
@@ -333,9 +347,9 @@ proc table_value {axes rows point} {
     return [expr {[lindex $values 0] + $fraction1 * ([lindex $values 1] - [lindex $values 0])}]
 }
 
-# The tables of a pin's timing group at one point, by table name. The early (minimum) delays
-# of these models stand in the groups with an sdf_cond.
-proc model_tables {model pin type early point} {
+# The tables of a pin's timing group at one point, by table name, for one related clock where
+# one is given. The early (minimum) delays of these models stand in the groups with an sdf_cond.
+proc model_tables {model pin type early point {clock ""}} {
     lassign $model text templates
     set start [string first "pin(\"$pin\")" $text]
     set end [string first "pin(\"" $text [expr {$start + 1}]]
@@ -345,6 +359,9 @@ proc model_tables {model pin type early point} {
     set groups [lrange [split [string map {"timing() \{" \x01} [string range $text $start $end]] \x01] 1 end]
     foreach group $groups {
         if {![string match "*timing_type : $type;*" $group] || [string match *sdf_cond* $group] != $early} {
+            continue
+        }
+        if {$clock ne "" && ![string match "*related_pin : \"$clock\";*" $group]} {
             continue
         }
         set tables [dict create]
@@ -362,15 +379,23 @@ proc worst {tables names function} {
     return [tcl::mathfunc::$function {*}$values]
 }
 
-# timing models
-foreach corner {slow fast} {
-    read_liberty $view_dir/${design}_$corner.lib
-    set models($corner) [read_model $view_dir/${design}_$corner.lib]
+# timing models and their modes
+set model_views {
+    slow       func
+    fast       func
+    shift_slow shift
+    shift_fast shift
+}
+foreach {model mode} $model_views {
+    read_liberty $view_dir/${design}_$model.lib
+    set models($model) [read_model $view_dir/${design}_$model.lib]
 }
 
-foreach corner {slow fast} {
+foreach {model mode} $model_views {
     set problems {}
-    set cell [get_lib_cells ${design}_$corner/$design]
+    set cell [get_lib_cells ${design}_$model/$design]
+    lassign $constraints($mode) budget_of load_of clock_figures
+    set label [string map {_ " "} $model]
 
     # ports
     set model_ports [dict create]
@@ -418,9 +443,10 @@ foreach corner {slow fast} {
             dict incr counts [lindex $arc 1]
         }
     }
-    puts "$corner model: [dict size $model_ports] ports, arcs [join [lmap {role count} $counts { string cat $count " " $role }] ", "]"
+    puts "$label model: [dict size $model_ports] ports, arcs [join [lmap {role count} $counts { string cat $count " " $role }] ", "]"
 
-    # Every budgeted port outside scan needs its checks or delays to its clock.
+    # Every budgeted port needs its checks or delays to its clock, the scan ports in shift
+    # mode only.
     set timed [dict create]
     dict for {port budget} $budget_of {
         set clock [lindex $budget 0]
@@ -437,29 +463,42 @@ foreach corner {slow fast} {
                 lappend absent [join $arc]
             }
         }
-        if {[string match scan_* $port]} {
+        if {$mode eq "func" && [string match scan_* $port]} {
             continue
         } elseif {$port in $unloaded && [llength $present] == 0} {
-            puts "$corner model: $port drives nothing in the netlist and has no arcs"
+            puts "$label model: $port drives nothing in the netlist and has no arcs"
         } elseif {[llength $absent]} {
             lappend problems "$port lacks [join $absent ", "]"
         } else {
             dict set timed $port $clock
         }
     }
-    set scan_arcs [llength [lsearch -all -glob [dict keys $arcs] scan_*]]
-    puts "$corner model: [dict size $timed] ports timed to their clock, $scan_arcs scan ports with arcs (functional mode)"
-    foreach port {rst_n hresetn} {
-        puts "$corner model: $port has [expr {[dict exists $arcs $port] ? [join [dict get $arcs $port] ", "] : "no arcs"}]"
+    set scan_ports [lsearch -all -inline -glob [dict keys $arcs] scan_*]
+    if {$mode eq "func"} {
+        puts "$label model: [dict size $timed] ports timed to their clock, [llength $scan_ports] scan ports with arcs (functional mode)"
+    } else {
+        set scan_timed [lsearch -all -inline -glob [dict keys $timed] scan_*]
+        puts "$label model: [dict size $timed] ports timed to their clock, [llength $scan_timed] of them scan ports"
+        foreach group {scan_in scan_out} {
+            set by_clock [dict create]
+            foreach port [lsearch -all -inline -glob $scan_timed $group*] {
+                dict lappend by_clock [dict get $timed $port] $port
+            }
+            set counts [lmap {clock ports} $by_clock { string cat $clock " " [llength $ports] }]
+            puts "$label model: $group timed on [expr {[llength $counts] ? [join $counts ", "] : "no clock"}]"
+        }
+    }
+    foreach port [expr {$mode eq "func" ? {rst_n hresetn} : {scan_en}}] {
+        puts "$label model: $port has [expr {[dict exists $arcs $port] ? [join [dict get $arcs $port] ", "] : "no arcs"}]"
     }
 
     # clock insertion delay: the middle of the rising edge's tree paths
     set point [dict create related_pin_transition $transition constrained_pin_transition $transition input_net_transition $transition]
     foreach clock [dict keys $clock_figures] {
-        set latest [dict get [model_tables $models($corner) $clock max_clock_tree_path 0 $point] cell_rise]
-        set earliest [dict get [model_tables $models($corner) $clock min_clock_tree_path 0 $point] cell_rise]
-        set insertion($corner,$clock) [expr {($latest + $earliest) / 2}]
-        puts [format "%s model: %s tree %.1f to %.1f ps" $corner $clock $earliest $latest]
+        set latest [dict get [model_tables $models($model) $clock max_clock_tree_path 0 $point] cell_rise]
+        set earliest [dict get [model_tables $models($model) $clock min_clock_tree_path 0 $point] cell_rise]
+        set insertion($model,$clock) [expr {($latest + $earliest) / 2}]
+        puts [format "%s model: %s tree %.1f to %.1f ps" $label $clock $earliest $latest]
     }
 
     # Room in each budget: the period less uncertainty and budget, less what the model takes
@@ -468,62 +507,65 @@ foreach corner {slow fast} {
     dict for {port clock} $timed {
         set period [dict get $clock_figures $clock period]
         set budget [lindex [dict get $budget_of $port] 1]
-        set insertion_delay $insertion($corner,$clock)
+        set insertion_delay $insertion($model,$clock)
         if {[get_property [get_ports $port] direction] eq "input"} {
-            set setup [worst [model_tables $models($corner) $port setup_rising 0 $point] {rise_constraint fall_constraint} max]
-            set hold [worst [model_tables $models($corner) $port hold_rising 0 $point] {rise_constraint fall_constraint} max]
+            set setup [worst [model_tables $models($model) $port setup_rising 0 $point $clock] {rise_constraint fall_constraint} max]
+            set hold [worst [model_tables $models($model) $port hold_rising 0 $point $clock] {rise_constraint fall_constraint} max]
             set taken [expr {$setup + $insertion_delay}]
             set hold_room [expr {$insertion_delay - $hold - [dict get $clock_figures $clock hold]}]
             set text [format "setup %.1f, hold %.1f ps, so %.1f ps from pin to register" $setup $hold $taken]
         } else {
             dict set point total_output_net_capacitance [dict get $load_of $port]
-            set late [worst [model_tables $models($corner) $port rising_edge 0 $point] {cell_rise cell_fall} max]
-            set early [worst [model_tables $models($corner) $port rising_edge 1 $point] {cell_rise cell_fall} min]
+            set late [worst [model_tables $models($model) $port rising_edge 0 $point $clock] {cell_rise cell_fall} max]
+            set early [worst [model_tables $models($model) $port rising_edge 1 $point $clock] {cell_rise cell_fall} min]
             set taken [expr {$late - $insertion_delay}]
             set hold_room [expr {$early - $insertion_delay - [dict get $clock_figures $clock hold]}]
             set text [format "clock to output %.1f ps (early %.1f), so %.1f ps from register to pin" $late $early $taken]
         }
         set room [expr {$period - [dict get $clock_figures $clock setup] - $budget - $taken}]
-        set port_figures($corner,$port) [list $taken $room $hold_room]
+        set port_figures($model,$port) [list $taken $room $hold_room]
         if {$room < 0 || $hold_room < 0} {
             lappend short $port
         }
-        if {$port in $example_ports} {
-            set netlist [expr {$corner eq "slow" ? [format ", netlist slack %.1f ps" [dict get $port_slack $port]] : ""}]
+        if {$port in $example_ports($mode)} {
+            set netlist [expr {$model eq "slow" ? [format ", netlist slack %.1f ps" [dict get $port_slack $port]] : ""}]
             puts [format "%s model: %-9s %s; %g - %g - %g budget leaves %.1f ps, hold room %.1f ps%s" \
-                $corner $port $text $period [dict get $clock_figures $clock setup] $budget $room $hold_room $netlist]
+                $label $port $text $period [dict get $clock_figures $clock setup] $budget $room $hold_room $netlist]
         }
     }
-    set rooms [lmap name [array names port_figures $corner,*] { lindex $port_figures($name) 1 }]
-    set hold_rooms [lmap name [array names port_figures $corner,*] { lindex $port_figures($name) 2 }]
+    set rooms [lmap name [array names port_figures $model,*] { lindex $port_figures($name) 1 }]
+    set hold_rooms [lmap name [array names port_figures $model,*] { lindex $port_figures($name) 2 }]
     puts [format "%s model: least room %.1f ps for setup and %.1f ps for hold over %d ports" \
-        $corner [tcl::mathfunc::min {*}$rooms] [tcl::mathfunc::min {*}$hold_rooms] [llength $rooms]]
+        $label [tcl::mathfunc::min {*}$rooms] [tcl::mathfunc::min {*}$hold_rooms] [llength $rooms]]
     foreach port $short {
-        lappend problems [format "%s has %.1f ps of room for setup and %.1f ps for hold" $port {*}[lrange $port_figures($corner,$port) 1 2]]
+        lappend problems [format "%s has %.1f ps of room for setup and %.1f ps for hold" $port {*}[lrange $port_figures($model,$port) 1 2]]
     }
-    verdict "liberty $corner" $problems
+    verdict "liberty $label" $problems
 }
 
-# FF against SS: every port faster, and the trees shorter
-set problems {}
-set compared 0
-foreach name [array names port_figures slow,*] {
-    set port [string range $name 5 end]
-    if {![info exists port_figures(fast,$port)]} {
-        continue
+# FF against SS in each mode: every port faster, and the trees shorter
+foreach {slow fast mode} {slow fast func shift_slow shift_fast shift} {
+    set problems {}
+    set compared 0
+    foreach name [array names port_figures $slow,*] {
+        set port [string range $name [string length $slow,] end]
+        if {![info exists port_figures($fast,$port)]} {
+            continue
+        }
+        incr compared
+        if {[lindex $port_figures($fast,$port) 0] >= [lindex $port_figures($slow,$port) 0]} {
+            lappend problems "$port takes [lindex $port_figures($fast,$port) 0] ps at FF, [lindex $port_figures($slow,$port) 0] at SS"
+        }
     }
-    incr compared
-    if {[lindex $port_figures(fast,$port) 0] >= [lindex $port_figures(slow,$port) 0]} {
-        lappend problems "$port takes [lindex $port_figures(fast,$port) 0] ps at FF, [lindex $port_figures(slow,$port) 0] at SS"
+    foreach clock [dict keys [lindex $constraints($mode) 2]] {
+        if {$insertion($fast,$clock) >= $insertion($slow,$clock)} {
+            lappend problems "$clock tree $insertion($fast,$clock) ps at FF, $insertion($slow,$clock) at SS"
+        }
     }
+    set label [expr {$mode eq "func" ? "" : "$mode "}]
+    puts "${label}corners: $compared ports compared, [expr {$compared - [llength $problems]}] faster at FF"
+    verdict "liberty ${label}FF faster than SS" $problems
 }
-foreach clock [dict keys $clock_figures] {
-    if {$insertion(fast,$clock) >= $insertion(slow,$clock)} {
-        lappend problems "$clock tree $insertion(fast,$clock) ps at FF, $insertion(slow,$clock) at SS"
-    }
-}
-puts "corners: $compared ports compared, [expr {$compared - [llength $problems]}] faster at FF"
-verdict "liberty FF faster than SS" $problems
 
 # hold at FF, in a session of its own
 set status [catch {
