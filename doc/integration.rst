@@ -15,9 +15,12 @@ Views
 
 ``make views`` builds every view from a clean checkout into ``build/handoff/``. It runs
 synthesis, floorplan, placement, clock tree, routing and the post-route ECO, merges the GDS,
-and then writes the abstract, the constraints of both modes and a timing model for each corner
-from the ECO's database. ``make signoff`` runs the whole sign-off on the same results. Nothing
-under ``build/`` is committed.
+and then writes the abstract, the constraints of both modes and a timing model for each mode
+and corner from the ECO's database. ``make signoff`` runs the whole sign-off on the same
+results, and ``make handoff`` reads every view back as the top would. Nothing under ``build/``
+is committed. The views of another final layout, such as an ECO's, are written and checked by
+``make views handoff VIEWS_SOURCE=DIR HANDOFF_DIR=DIR``, where ``DIR`` holds ``fde_final.odb``
+with its DEF, netlist, SPEF and GDS.
 
 ==================  ==============================  ===================================
 view                file in ``build/handoff/``      note
@@ -29,6 +32,8 @@ DEF                 ``fde_final.def``               the routed layout
 SPEF                ``fde_final.spef``              the kit's one extraction rule set
 Liberty, SS         ``fde_slow.lib``                0.63 V, 100 C, no input drivers
 Liberty, FF         ``fde_fast.lib``                no input drivers
+Liberty, SS, shift  ``fde_shift_slow.lib``          0.63 V, 100 C, no input drivers
+Liberty, FF, shift  ``fde_shift_fast.lib``          no input drivers
 SDC, functional     ``fde_func.sdc``                port budgets resolved
 SDC, scan shift     ``fde_shift.sdc``               port budgets resolved
 ==================  ==============================  ===================================
@@ -40,6 +45,29 @@ the top times its own drivers, and the model writer leaves out exceptions with `
 are the constraints as the layout reads them, with the port budgets resolved to plain delays
 against a register's clock pin; the source files in ``constraints/`` read the sign-off
 command's procedures for the mean clock arrival and run only where that command is installed.
+
+Each mode has its own timing models, which go with the SDC of the same mode:
+
+==========  ======  ======================  ==================
+mode        corner  timing model            constraints
+==========  ======  ======================  ==================
+functional  SS      ``fde_slow.lib``        ``fde_func.sdc``
+functional  FF      ``fde_fast.lib``        ``fde_func.sdc``
+scan shift  SS      ``fde_shift_slow.lib``  ``fde_shift.sdc``
+scan shift  FF      ``fde_shift_fast.lib``  ``fde_shift.sdc``
+==========  ======  ======================  ==================
+
+The functional models are written with ``scan_en`` held low, as ``fde_func.sdc`` holds it, so
+they have no arcs on the scan ports. The shift models are written from ``fde_shift.sdc``, with
+both clocks at 10 ns and ``scan_en`` free. In them every ``scan_in`` bit has setup and hold to
+its chain's clock and every ``scan_out`` bit a clock-to-output delay from it (``clk`` for bits 0
+to 14, ``hclk`` for bit 15), and ``scan_en`` has setup and hold to both clocks. Because each
+chain's output is gated by ``scan_en``, the shift models also have a combinational arc from
+``scan_en`` to every ``scan_out``. The slowest scan port is ``scan_en``, which needs 1.18 ns
+from its pin to the registers at SS, against the 7.97 ns that the period leaves after its
+2.0 ns budget and the uncertainty. The shift models time the functional ports too, but at the
+shift period, so they serve scan shift only.
+
 The GDS holds the standard cells' own layouts, but the kit's SRAM (``fakeram7_2048x39``) has
 no layout, so its nine instances refer to an empty cell of that name. The top must put its own
 layout of that cell (20.33 x 166.6 um, pins on M4 along one long edge, as in its LEF) under
@@ -159,8 +187,7 @@ with ``scan_en`` high. ``scan_en`` also opens every clock gate. The project's sc
 simulation holds ``rst_n`` and ``hresetn`` high while shifting, and the tester should do the
 same. In the layout of record r14 the ``clk`` chains hold 1,318 to 1,321 flops each and chain
 15 holds 103, so a full load takes 1,321 shift cycles (13.2 us at 100 MHz). The scan ports are
-timed in shift mode only, and the timing models, which are written in functional mode, have no
-arcs for them.
+timed in shift mode only, and only the shift models have arcs for them (Views).
 
 Only shift is constrained. No capture-mode constraints, test patterns or scan description for a
 pattern generator are provided.
