@@ -28,7 +28,7 @@ def received_padding(link, pn_mode):
 
 def residues(pn_mode, qam, snr_db, spread, frames, seed, single_rail, floor):
     rng = np.random.default_rng(seed)
-    link = refinement.make_link(rng, snr_db, -25.0, spread)
+    link = refinement.make_link(rng, snr_db, -25.0, spread, fm.PN_LENGTHS[pn_mode])
     block = fm.Block()
     block.write(fm.REGISTER_EPS, cases.EPS)
     block.write(0x100, qam)

@@ -16,24 +16,44 @@ FLOOR = 8
 # A path this strong must keep its tap in h'.
 PATH_DB = -30.0
 
-# PN mode, QAM mode, SNR, longest path delay (None for the bench's channel within L / 2)
+# PN mode, QAM mode, SNR, channel: None for the bench's channel (three to eight paths within
+# L / 2), a number for paths within that many taps, "diffuse" for a main path and a tail of 40
+# weak paths within L / 2
 SCENARIOS = (
     (0, 1, 27.0, None),
     (1, 3, 30.0, None),
     (2, 1, 27.0, None),
     (1, 1, 27.0, 594),
     (2, 1, 27.0, 944),
+    (0, 1, 27.0, "diffuse"),
+    (1, 3, 30.0, "diffuse"),
+    (2, 1, 27.0, "diffuse"),
 )
 
 
-def make_link(rng, snr_db, cir_error_db, spread):
-    taps = None if spread is None else cases.multipath(rng, 2 * (spread + 1))
+def diffuse(rng, length, count=40, mean_db=-36.0):
+    """A main path and count Rayleigh paths of mean_db each within L / 2, unit total power."""
+    taps = np.zeros(length // 2, dtype=complex)
+    taps[0] = 1.0
+    delays = np.sort(rng.choice(np.arange(1, length // 2), count, replace=False))
+    taps[delays] = (10 ** (mean_db / 20) * (rng.normal(size=count) + 1j * rng.normal(size=count))
+                    / np.sqrt(2))
+    return taps / np.sqrt(np.sum(np.abs(taps) ** 2))
+
+
+def make_link(rng, snr_db, cir_error_db, spread, length=None):
+    if spread is None:
+        taps = None
+    elif spread == "diffuse":
+        taps = diffuse(rng, length)
+    else:
+        taps = cases.multipath(rng, 2 * (spread + 1))
     return cases.Link(rng, snr_db=snr_db, cir_error_db=cir_error_db, taps=taps)
 
 
 def run_channel(pn_mode, qam, snr_db, spread, cir_error_db, frames, seed, floor):
     rng = np.random.default_rng(seed)
-    link = make_link(rng, snr_db, cir_error_db, spread)
+    link = make_link(rng, snr_db, cir_error_db, spread, fm.PN_LENGTHS[pn_mode])
     block = fm.Block()
     block.write(fm.REGISTER_EPS, cases.EPS)
     block.write(0x100, qam)
