@@ -205,6 +205,9 @@ ECO1_SYNTH_KEY := $(call key,eco1synth,$(ECO1_PATCHES) $(RTL) $(HEADERS) $(SDC) 
 ECO1_GATES_KEY := $(call key,eco1gates,eco/tap_floor_gates.v eco/tap_floor_gates.sdc tools/synth_gates.tcl tools/eco.mk flow/settings.tcl)
 ECO1_KEY := $(call key,$(ECO_KEY) $(ECO1_GATES_KEY),flow/eco1.tcl scripts/clock_report.tcl)
 ECO1_GDS_KEY := $(call key,$(ECO1_KEY),scripts/merge_gds.py)
+ECO1_VIEWS_KEY := $(call key,$(ECO1_GDS_KEY),flow/views.tcl)
+ECO1_VIEWS = VIEWS_SOURCE=$(ECO1_FLOW) HANDOFF_DIR=$(ECO1_DIR)/handoff \
+	VIEWS_DONE=$(ECO1_DIR)/views/done.$(ECO1_VIEWS_KEY)
 
 ECO1_SRC_DONE = $(ECO1_SRC)/done.$(ECO1_SRC_KEY)
 ECO1_SYNTH_DONE = $(ECO1_DIR)/synth/done.$(ECO1_SYNTH_KEY)
@@ -214,7 +217,7 @@ ECO1_GDS_DONE = $(ECO1_DIR)/gds/done.$(ECO1_GDS_KEY)
 ECO1_DEF = $(ECO1_FLOW)/$(DESIGN)_final.def
 ECO1_GDS = $(ECO1_FLOW)/$(DESIGN)_final.gds
 
-.PHONY: eco1-src eco1-synth eco1 eco1-gds eco1-function eco1-checks signoff-eco1
+.PHONY: eco1-src eco1-synth eco1 eco1-gds eco1-views eco1-handoff eco1-function eco1-checks signoff-eco1
 
 eco1-src: $(ECO1_SRC_DONE)
 eco1-synth: $(ECO1_SYNTH_DONE)
@@ -264,6 +267,13 @@ $(ECO1_GDS_DONE): | $(ECO1_DONE)
 		2>&1 | tee $(ECO1_DIR)/gds/gds.log
 	touch $@
 
+# hand-off views of the ECO layout in build/eco1/handoff, and their read-back
+eco1-views: eco1-gds
+	$(MAKE) views $(ECO1_VIEWS)
+
+eco1-handoff: eco1-views
+	$(MAKE) handoff $(ECO1_VIEWS)
+
 # the sign-off's first checks on the patched copy, for continuous integration
 eco1-function: eco1-src
 	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out build/signoff/eco1-function \
@@ -274,7 +284,7 @@ eco1-checks: eco1-src
 	$(MAKE) -C $(ECO1_SRC) checks
 
 # the whole sign-off of the ECO layout, then the project's own checks on it
-signoff-eco1: eco1-gds eco1-synth
+signoff-eco1: eco1-gds eco1-synth eco1-views
 	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || true
 	$(MAKE) eco1-checks
 	scripts/own_check.sh slvt scripts/slvt_share.sh $(ECO1_DEF)

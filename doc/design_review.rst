@@ -24,9 +24,9 @@ its result on the current main branch.
      - H' is taken to the time domain, cut to the channel's L taps (h') and transformed back
        (H'') before the second equalization; 42 passes in place of 36.
      - ``model/refinement.py``: refined EVM -24.0 and -21.1 dB against -21.9 and -19.9 dB
-       before, for PN420 and PN595. Fails for PN945 since R14 doubled its padding's power:
-       -15.4 dB refined against -16.6 dB, listed as open. The bench compares x'
-       bit-exactly; passes.
+       before, for PN420 and PN595. Failed for PN945 once R14 doubled its padding's power
+       (-15.4 dB refined against -16.6 dB); passes from release 1.1 with the tap floor (T1).
+       The bench compares x' bit-exactly; passes.
    * - R2
      - Store C holds the previous frame's x' in all 3780 words, the CIR writes only L of them,
        and step 2 transforms h plus stale symbols.
@@ -173,3 +173,74 @@ RTL where the test failed.
        keeps it, holding ``hreadyout`` low until it serves it.
      - Bench events ``firstwrite`` and ``firstread`` in run ``bridge``, with ``hready``
        driven apart from ``hreadyout``; pass.
+
+Release 1.1: the tap floor
+==========================
+
+The tap floor of release 1.1 (specification, Tap floor) changes the architecture, so it had the
+same review: a reviewer with no part in it got the requirements, the specification and the
+change (the RTL patch and the model's diff), worked cases through it in the model and in the
+bench on the patched RTL, and reported the faults below. The RTL matched the model at every
+floor value tried (1 to 15, all PN modes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 6 30 34
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, state
+   * - T1
+     - A main path and 40 Rayleigh paths of -36 dB each within L / 2. At the then recommended
+       FLOOR of 8 the refined output was worse than the first equalization in every PN mode
+       (in the check, PN595 64-QAM: -22.13 against -22.90 dB), since the floor clears most of
+       the tail.
+     - medium
+     - The recommended FLOOR is 7; the specification gives the range of paths that a value
+       clears and that 14 and 15 clear every tap.
+     - ``model/refinement.py`` has three diffuse channels; at 7 it passes (gains 2.34 to
+       5.46 dB in all eight channels) and at 8 it fails on the three diffuse ones.
+   * - T2
+     - FLOOR written at cycle 22,400 of a PN945 frame. The RTL took FLOOR when step 6's last
+       pass started (cycle 60,037), while the model takes it per frame, so all 3,780 symbols
+       differed; a 1.0 driver that clears CTRL to stop the streams also changed the floor of
+       the frame in flight.
+     - medium
+     - FLOOR is latched at the frame's first beat with CFG, SIG and EPS (4 registers in the
+       front end), which is what the model does.
+     - Bench run ``floor``: CTRL is written 30,000 cycles into its third frame and applies
+       from the fourth; passes bit-exact.
+   * - T3
+     - ``tests/xform/run.sh`` on the patched copy: the transform engine's unit bench did not
+       build, as the patch renamed the engine's write-data outputs and added an input.
+     - medium
+     - The patch updates the unit bench's ports (the floor held at 0 there).
+     - ``make eco1-checks`` runs it; passes. The window pass with a nonzero floor is tested
+       by the top bench's ``floor`` run only.
+   * - T4
+     - The specification said the long channels' paths reach 594 and 944 taps; they lie
+       within those, the last at 560 and 843.
+     - low
+     - The text and the residue check's labels say "within".
+     - Specification, Tap floor.
+   * - T5
+     - A CTRL write whose access ends in cycle 60,037 of a frame: which frame it applies to was
+       not stated.
+     - low
+     - Gone with T2: FLOOR follows the rule of the first beat.
+     - As T2.
+   * - T6
+     - ``tests/bench/run.sh`` with no arguments ran every case folder, so the 1.1 run
+       ``floor`` failed on the 1.0 RTL.
+     - low
+     - ``run.sh`` takes the runs of the design description (``design.json`` for 1.0,
+       ``eco/design.json`` for 1.1).
+     - ``tests/bench/run.sh`` on 1.0 runs eleven runs and passes; with the 1.1 description
+       and RTL it runs twelve and passes.
+   * - T7
+     - The comment of the ECO's sign-off configuration gave 8 flops and about 530 gates.
+     - low
+     - Corrected to the 80 flops and about 600 gates.
+     - ``signoff/fde_eco1.toml``; the ``frozen`` check's cells_added figure.

@@ -156,10 +156,9 @@ being taken; a burst or CIR already begun runs to its last marker, and a frame i
 to its end. FRAMES counts a frame at its first beat. A channel's CFG and SIG and the EPS register are
 latched at its frame's first beat, so a write takes effect at that channel's next frame. A
 write in the same cycle as the first beat is seen by the next frame, not this one. FLOOR is
-taken by the edge that ends cycle 60,037 of a frame, when the last pass of step 6 is launched,
-so a write that reaches CTRL before that edge applies to the frame in the block and a later
-one to the next frame. ENABLE and FLOOR share CTRL, so a driver that sets ENABLE writes FLOOR
-in the same access.
+latched at the first beat in the same way, whatever the channel. ENABLE and FLOOR share CTRL,
+so a driver that sets ENABLE writes FLOOR in the same access; 7 is the recommended value, and
+values of 14 and 15 clear every tap.
 
 Where requests meet
 ===================

@@ -242,35 +242,44 @@ From version 1.1 the last pass of step 6 clears every tap of h' whose I and Q pa
 [-2^n, 2^n) before it is written to B and to P, where n is the FLOOR field of CTRL. In terms of
 the bits, a tap is cleared when bits 17 down to n of each part all equal its sign bit. FLOOR = 0,
 the reset value, clears no tap, which is the behaviour of version 1.0. Taps at n >= L are zeroed
-as before, so the floor only acts below L.
+as before, so the floor only acts below L. FLOOR is taken at the frame's first beat, as CFG, SIG
+and EPS are.
 
-At the scale of h (a tap of 1.0 is 2^14), FLOOR = 8 clears what is below 1/64 of the channel's
-unit gain on both rails, 36 dB under it. We recommend 8. The model's noise floor of h' lies
-between 2^5 and 2^6 with the correlator error of the test cases, and a path that matters for the
-equalization is far above 2^8. The refinement check (``model/refinement.py``) runs the three PN
-modes over channels within L / 2 and two channels whose paths reach 594 and 944 taps, twelve
-frames each, and compares frames 4 to 11 against the symbols sent:
+At the scale of h (a tap of 1.0 is 2^14), FLOOR = 7 clears a tap whose parts are both below
+1/128 of the channel's unit gain. A path at 45 degrees is cleared up to about -39 dB of unit
+power, and one on an axis up to -42 dB. We recommend 7. At 8 a channel with a diffuse tail of
+weak paths (40 paths of -36 dB each) loses so much of the tail that the refinement is worse than
+the first equalization in every PN mode, while 6 leaves more of the noise. Values of 12 and
+more clear paths that matter, and from 14 on every tap goes (a path of unit gain at 45 degrees
+has parts of 11,585), so that the symbols and the padding are zero.
 
-=============================  ================  ==================  ==================
-channel                        first, FLOOR = 0  refined, FLOOR = 0  refined, FLOOR = 8
-=============================  ================  ==================  ==================
-PN420 16-QAM, 136 taps         -21.94 dB         -24.03 dB           -25.78 dB
-PN595 64-QAM, 207 taps         -19.90 dB         -21.09 dB           -25.39 dB
-PN945 16-QAM, 94 taps          -16.63 dB         -15.37 dB           -23.15 dB
-PN595 16-QAM, 561 taps         -21.80 dB         -23.52 dB           -25.61 dB
-PN945 16-QAM, 844 taps         -18.12 dB         -17.11 dB           -24.73 dB
-=============================  ================  ==================  ==================
+The refinement check (``model/refinement.py``) runs eight channels for twelve frames each and
+compares frames 4 to 11 against the symbols sent. Three have the bench's three to eight paths
+within L / 2, two have paths within 595 and 945 taps, and three have a diffuse tail:
 
-With FLOOR = 8 the first equalization gains too, as the padding it subtracts is cleaner (PN945
-over 94 taps: -19.54 dB), and the refinement gains 3.35 to 5.15 dB in every channel. No tap of a
-path at -30 dB of the channel's power or more was cleared in these runs. The padding residue in
-the frame head (``model/padding_residue.py``) goes from 15.7 to 34.8 dB below the body in PN945.
+=================================  ================  ==================  ==================
+channel                            first, FLOOR = 0  refined, FLOOR = 0  refined, FLOOR = 7
+=================================  ================  ==================  ==================
+PN420 16-QAM, 3 paths in 136 taps  -21.94 dB         -24.03 dB           -25.78 dB
+PN595 64-QAM, 4 paths in 207       -19.90 dB         -21.09 dB           -25.71 dB
+PN945 16-QAM, 4 paths in 94        -16.63 dB         -15.37 dB           -23.15 dB
+PN595 16-QAM, 4 paths in 561       -21.80 dB         -23.52 dB           -25.61 dB
+PN945 16-QAM, 7 paths in 844       -18.12 dB         -17.11 dB           -24.73 dB
+PN420 16-QAM, diffuse, 210         -22.22 dB         -24.30 dB           -25.36 dB
+PN595 64-QAM, diffuse, 297         -23.24 dB         -25.91 dB           -27.22 dB
+PN945 16-QAM, diffuse, 472         -18.67 dB         -17.52 dB           -24.34 dB
+=================================  ================  ==================  ==================
+
+With FLOOR = 7 the first equalization gains too, as the padding that it subtracts is cleaner
+(PN945 over 94 taps: -19.54 dB), and the refinement gains 2.34 to 5.46 dB in every channel.
+No tap of a path at -30 dB of the channel's power or more was cleared in these runs. The
+padding residue in the frame head (``model/padding_residue.py``) goes from 15.7 to 34.8 dB
+below the body in PN945.
 
 The test reads the kernel's output in the cycle that it is written, and the clear of each
 quarter word is registered alongside the write data and applied on the way to the stores, so
-the schedule and the latency are those of version 1.0. Each lane decodes FLOOR into the mask of
-bits that must equal the sign when a pass is launched. The value that counts for a frame is the
-one in CTRL when the last pass of step 6 is launched, by the edge that ends cycle 60,037 of the frame.
+the schedule and the latency are those of version 1.0. Each lane decodes the frame's FLOOR into
+the mask of bits that must equal the sign when a pass is launched.
 
 Front end
 =========

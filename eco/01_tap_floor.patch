@@ -1,5 +1,5 @@
 diff --git a/rtl/fde.v b/rtl/fde.v
-index 267eefc..3e645b6 100644
+index 267eefc..cec7f76 100644
 --- a/rtl/fde.v
 +++ b/rtl/fde.v
 @@ -138,6 +138,7 @@ module fde #(
@@ -18,15 +18,39 @@ index 267eefc..3e645b6 100644
          .ev_frame_length (ev_frame_length),
          .ev_cir_length   (ev_cir_length),
          .ev_channel      (ev_channel),
-@@ -469,6 +471,7 @@ module fde #(
+@@ -322,6 +324,7 @@ module fde #(
+     wire [1:0]   frame_qam;
+     wire [31:0]  frame_sigma2;
+     wire [31:0]  frame_eps;
++    wire [3:0]   frame_floor;
+     wire [9:0]   cir_taps;
+     wire [11:0]  body_limit;
+     wire         pad_clear;
+@@ -352,6 +355,7 @@ module fde #(
+         .cfg_qam         (cfg_qam),
+         .cfg_sigma2      (cfg_sigma2),
+         .cfg_eps         (cfg_eps),
++        .cfg_floor       (cfg_floor),
+         .input_closed    (input_closed),
+         .cir_closed      (cir_closed),
+         .frame_end       (frame_end),
+@@ -363,6 +367,7 @@ module fde #(
+         .frame_qam       (frame_qam),
+         .frame_sigma2    (frame_sigma2),
+         .frame_eps       (frame_eps),
++        .frame_floor     (frame_floor),
+         .cir_taps        (cir_taps),
+         .body_limit      (body_limit),
+         .pad_clear       (pad_clear),
+@@ -469,6 +474,7 @@ module fde #(
          .step_zero_limit (step_zero_limit),
          .step_last_op    (step_last_op),
          .step_window     (step_window),
-+        .cfg_floor       (cfg_floor),
++        .frame_floor     (frame_floor),
          .step_chan       (step_chan),
          .step_qam        (step_qam),
          .step_mmse_c     (step_mmse_c),
-@@ -479,12 +482,12 @@ module fde #(
+@@ -479,12 +485,12 @@ module fde #(
          .wk_ce           (xform_wk_ce),
          .wk_we           (xform_wk_we),
          .wk_addr         (xform_wk_addr),
@@ -41,6 +65,42 @@ index 267eefc..3e645b6 100644
      );
  
      // Padding rebuild
+diff --git a/rtl/fde_frontend.v b/rtl/fde_frontend.v
+index 1b53196..faeca02 100644
+--- a/rtl/fde_frontend.v
++++ b/rtl/fde_frontend.v
+@@ -36,6 +36,7 @@ module fde_frontend (
+     input  wire [11:0]  cfg_qam,
+     input  wire [191:0] cfg_sigma2,
+     input  wire [31:0]  cfg_eps,
++    input  wire [3:0]   cfg_floor,
+ 
+     // sequencer
+     input  wire         input_closed,
+@@ -49,6 +50,7 @@ module fde_frontend (
+     output reg  [1:0]   frame_qam,
+     output reg  [31:0]  frame_sigma2,
+     output reg  [31:0]  frame_eps,
++    output reg  [3:0]   frame_floor,
+     output reg  [9:0]   cir_taps,
+     output reg  [11:0]  body_limit,
+     output reg          pad_clear,
+@@ -249,6 +251,7 @@ module fde_frontend (
+             frame_qam <= 2'd0;
+             frame_sigma2 <= 32'd0;
+             frame_eps <= 32'd0;
++            frame_floor <= 4'd0;
+             frame_length <= 10'd420;
+             frame_head_pairs <= 9'd210;
+             frame_beats <= 12'd2100;
+@@ -258,6 +261,7 @@ module fde_frontend (
+             frame_qam <= chan_qam;
+             frame_sigma2 <= chan_sigma2;
+             frame_eps <= cfg_eps;
++            frame_floor <= cfg_floor;
+             case (fr_pn)
+                 2'd1: begin
+                     frame_length <= 10'd595;
 diff --git a/rtl/fde_regs.v b/rtl/fde_regs.v
 index 696dfd7..1fac715 100644
 --- a/rtl/fde_regs.v
@@ -94,14 +154,14 @@ index 696dfd7..1fac715 100644
              2'd2: global_rdata = ID_VALUE;
              default: global_rdata = eps;
 diff --git a/rtl/fde_xform.v b/rtl/fde_xform.v
-index 086152c..a5c90b5 100644
+index 086152c..4be0e21 100644
 --- a/rtl/fde_xform.v
 +++ b/rtl/fde_xform.v
 @@ -18,6 +18,7 @@ module fde_xform #(
      input  wire [11:0]  step_zero_limit,
      input  wire [1:0]   step_last_op,
      input  wire [9:0]   step_window,
-+    input  wire [3:0]   cfg_floor,
++    input  wire [3:0]   frame_floor,
      input  wire [2:0]   step_chan,
      input  wire [1:0]   step_qam,
      input  wire [31:0]  step_mmse_c,
@@ -138,7 +198,7 @@ index 086152c..a5c90b5 100644
 +                fde_xform_floor u_floor (
 +                    .clk    (clk),
 +                    .load   (launch_settings[2]),
-+                    .level  (cfg_floor),
++                    .level  (frame_floor),
 +                    .data   (kernel_data),
 +                    .active (window_active),
 +                    .below  (tap_below[lane])
@@ -301,3 +361,30 @@ index a79f2dc..216f0e1 100644
        write_reg(12'h00C, value ^ 32'h1234_5678);
        read_reg(12'h00C, value ^ 32'h1234_5678);
        for (int c = 0; c < 6; c++) begin
+diff --git a/tests/xform/xform_tb.sv b/tests/xform/xform_tb.sv
+index fb01a77..e9ff136 100644
+--- a/tests/xform/xform_tb.sv
++++ b/tests/xform/xform_tb.sv
+@@ -50,6 +50,7 @@ module xform_tb;
+         .step_zero_limit (step_zero_limit),
+         .step_last_op    (step_last_op),
+         .step_window     (step_window),
++        .frame_floor     (4'd0),
+         .step_chan       (step_chan),
+         .step_qam        (step_qam),
+         .step_mmse_c     (step_mmse_c),
+@@ -58,12 +59,12 @@ module xform_tb;
+         .wk_ce           (wk_ce),
+         .wk_we           (wk_we),
+         .wk_addr         (wk_addr),
+-        .wk_wdata        (wk_wdata),
++        .wk_data         (wk_wdata),
+         .wk_rdata        (wk_rdata),
+         .pn_ce           (pn_ce),
+         .pn_we           (pn_we),
+         .pn_addr         (pn_addr),
+-        .pn_wdata        (pn_wdata)
++        .pn_data         (pn_wdata)
+     );
+ 
+     // stores: six working macros and three PN macros, one cycle of read latency

@@ -1,9 +1,10 @@
 // Logic that the tap floor ECO adds to the 1.0 netlist, written against that netlist's
 // registers. Every register of the layout is a scan flop with only an inverted output, so the
-// inputs here are those QN nets. The new registers (ctrl_floor, each lane's floor mask upper
-// and on, write_keep and pn_keep) are placed by the ECO script; this module gives their D inputs, the new D inputs
-// of hold_rdata[11:8], and the inverted write data that wk_wdata and pn_wdata now send to the
-// stores through the keep registers.
+// inputs here are those QN nets. The new registers (ctrl_floor, frame_floor, each lane's
+// floor mask upper and on, write_keep and pn_keep) are placed by the ECO script; this module
+// gives their D inputs, the new D inputs of hold_rdata[11:8], and the inverted write data that
+// wk_wdata and pn_wdata now send to the stores through the keep registers. The front end's
+// frame_start register takes the first good beat, so its D net tells when a frame begins.
 module tap_floor_gates (
     // register file and crossing
     input  wire         core_rst_n_n,
@@ -17,6 +18,11 @@ module tap_floor_gates (
     input  wire [3:0]   rdata_d,
     output wire [3:0]   ctrl_floor_d,
     output wire [3:0]   rdata_next,
+
+    // front end
+    input  wire         frame_start_d,
+    input  wire [3:0]   frame_floor_n,
+    output wire [3:0]   frame_floor_d,
 
     // transform engine
     input  wire         launch_n,
@@ -58,19 +64,24 @@ module tap_floor_gates (
     // read data, which is zero in these bits of CTRL before the change
     assign rdata_next = rdata_d | ({4{acc_valid & ctrl_word}} & ctrl_floor);
 
+    // FLOOR taken at the frame's first beat
+    wire [3:0] frame_floor = ~frame_floor_n;
+
+    assign frame_floor_d = frame_start_d ? ctrl_floor : core_rst_n_n ? 4'd0 : frame_floor;
+
     // each lane's floor mask, taken at each pass launch
     reg  [16:0] upper;
 
     always @* begin
         for (i = 0; i < 17; i = i + 1) begin
-            upper[i] = i >= ctrl_floor;
+            upper[i] = i >= frame_floor;
         end
     end
 
     assign lane0_upper_d = launch_n ? ~lane0_upper_n : upper;
     assign lane1_upper_d = launch_n ? ~lane1_upper_n : upper;
-    assign lane0_on_d = launch_n ? ~lane0_on_n : ctrl_floor != 4'd0;
-    assign lane1_on_d = launch_n ? ~lane1_on_n : ctrl_floor != 4'd0;
+    assign lane0_on_d = launch_n ? ~lane0_on_n : frame_floor != 4'd0;
+    assign lane1_on_d = launch_n ? ~lane1_on_n : frame_floor != 4'd0;
 
     // taps below the floor in each lane
     wire [16:0] lane0_re_change = lane0_data_n[16:0] ^ {17{lane0_data_n[17]}};

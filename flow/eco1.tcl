@@ -26,7 +26,10 @@ set summary_file $stage_dir/eco.txt
 set summary [open $summary_file w]
 puts $summary "Tap floor ECO on the 1.0 layout"
 close $summary
-set eco_setup_margin $eco_margins(setup)
+# The new paths cross the die from the kernel lanes to the write-data registers, and their
+# gates were placed by the ECO rather than by the placer, so setup is repaired to 20 ps here
+# against the flow's 5 ps.
+set eco_setup_margin 20
 set eco_hold_margin $eco_margins(hold)
 
 # Worst slack of each scene and the limit checks, into the summary; returns the misses.
@@ -146,6 +149,10 @@ set new_flops {
     {u_regs.ctrl_floor[1]$_DFFE_PP_}    {u_bridge.hold_rdata[9]$_DFFE_PP_}
     {u_regs.ctrl_floor[2]$_DFFE_PP_}    {u_bridge.hold_rdata[10]$_DFFE_PP_}
     {u_regs.ctrl_floor[3]$_DFFE_PP_}    {u_bridge.hold_rdata[11]$_DFFE_PP_}
+    {u_frontend.frame_floor[0]$_DFFE_PP_}  {u_frontend.frame_eps[0]$_DFFE_PP_}
+    {u_frontend.frame_floor[1]$_DFFE_PP_}  {u_frontend.frame_eps[1]$_DFFE_PP_}
+    {u_frontend.frame_floor[2]$_DFFE_PP_}  {u_frontend.frame_eps[2]$_DFFE_PP_}
+    {u_frontend.frame_floor[3]$_DFFE_PP_}  {u_frontend.frame_eps[3]$_DFFE_PP_}
 }
 foreach lane {0 1} {
     set prefix "u_xform.lanes\[$lane\].present"
@@ -218,8 +225,8 @@ foreach {bus width} {wk_wdata 216 pn_wdata 108} {
     }
 }
 
-# The gates' ports, each bit a register's QN net, the old D net of a register or its new one,
-# or the new output net of a write-data register, as {kind name offset}. For the write-data
+# The gates' ports, each bit a register's QN or D net, the old D net of a register or its new
+# one, or the new output net of a write-data register, as {kind name offset}. For the write-data
 # registers the old net is the one that goes to the stores.
 set port_map {
     core_rst_n_n    {qn {core_rst_n$_DFF_P_}}
@@ -233,6 +240,9 @@ set port_map {
     rdata_d         {old {u_bridge.hold_rdata[%d]$_DFFE_PP_} 8}
     ctrl_floor_d    {new {u_regs.ctrl_floor[%d]$_DFFE_PP_} 0}
     rdata_next      {new {u_bridge.hold_rdata[%d]$_DFFE_PP_} 8}
+    frame_start_d   {d {u_frontend.frame_start$_SDFF_PP0_}}
+    frame_floor_n   {qn {u_frontend.frame_floor[%d]$_DFFE_PP_} 0}
+    frame_floor_d   {new {u_frontend.frame_floor[%d]$_DFFE_PP_} 0}
     launch_n        {qn {u_xform.launch_settings[2]$_DFF_P_}}
     lane0_upper_n   {qn {u_xform.lanes[0].present.u_floor.upper[%d]$_DFFE_PP_} 0}
     lane0_on_n      {qn {u_xform.lanes[0].present.u_floor.on$_DFFE_PP_}}
@@ -272,6 +282,9 @@ proc port_net {port bit} {
     switch $kind {
         qn {
             return [pin_net $name QN]
+        }
+        d {
+            return [pin_net $name D]
         }
         old {
             return [dict get $old_d $name]

@@ -70,7 +70,7 @@ def main():
                         help="tap floor written to CTRL")
     args = parser.parse_args()
 
-    print("mode   spread   padding   residue over the first L samples   cancelled")
+    print("mode   channel   padding   residue over the first L samples   cancelled")
     failed = 0
     for index, (pn_mode, qam, snr_db, spread) in enumerate(refinement.SCENARIOS):
         padding, figures = residues(pn_mode, qam, snr_db, spread, args.frames, 300 + index,
@@ -79,7 +79,9 @@ def main():
         padding_db = 10 * np.log10(padding / BODY_POWER)
         residue_db = 10 * np.log10(settled / BODY_POWER)
         cancelled = padding_db - residue_db
-        print(f"PN{fm.PN_LENGTHS[pn_mode]:<4d} {spread or 'L / 2':>6}   {padding_db:+5.1f} dB   "
+        channel = ("L / 2" if spread is None else spread if spread == "diffuse"
+                   else f"< {spread + 1}")
+        print(f"PN{fm.PN_LENGTHS[pn_mode]:<4d} {channel:>7}   {padding_db:+5.1f} dB   "
               f"{-residue_db:5.1f} dB below the body{'':13s}{cancelled:5.1f} dB")
         # A mode with no settled frame that subtracted a padding has no figure, which fails.
         failed += not cancelled >= MIN_CANCELLATION_DB

@@ -11,7 +11,7 @@ import fde_model as fm
 import gen_cases as cases
 
 # tap floor of CTRL that the specification recommends
-FLOOR = 8
+FLOOR = 7
 
 # A path this strong must keep its tap in h'.
 PATH_DB = -30.0

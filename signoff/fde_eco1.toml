@@ -15,7 +15,8 @@ start = "build/flow/eco/fde_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 reason = "a functional ECO on the signed-off 1.0 layout keeps its pins, outline and placement"
 
-# The change adds 8 flops and about 530 gates, a port buffer and what the repair needs.
+# The change adds 80 flops (FLOOR, its copy for each frame, the two lanes' masks and the keep
+# registers of the write data), about 600 gates, a port buffer and what the repair needs.
 [[goal]]
 figure = "cells_added"
 max = 1200

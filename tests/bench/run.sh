@@ -3,13 +3,16 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-# Every case with events runs unless some are named; CASES points elsewhere.
+# The runs of the design description run unless some are named; CASES points elsewhere, and
+# DESIGN_JSON and RTL_DIR name a patched copy's description and RTL.
 build=build/bench
 cases=${CASES:-tests/cases}
+design=${DESIGN_JSON:-design.json}
+rtl=${RTL_DIR:-rtl}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  for events in "$cases"/*/events.txt; do
-    [ -f "$events" ] && tests+=("$(basename "$(dirname "$events")")")
+  for plusarg in $(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design"); do
+    tests+=("${plusarg#+test=}")
   done
 fi
 if [ ${#tests[@]} -eq 0 ]; then
@@ -18,8 +21,8 @@ if [ ${#tests[@]} -eq 0 ]; then
 fi
 
 mkdir -p "$build"
-if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -Itb -Irtl --top-module fde_tb \
-    -Mdir "$build/obj" -j 4 tb/fde_tb.sv rtl/*.v tb/models/*.v > "$build/verilate.log" 2>&1; then
+if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -Itb -I"$rtl" --top-module fde_tb \
+    -Mdir "$build/obj" -j 4 tb/fde_tb.sv "$rtl"/*.v tb/models/*.v > "$build/verilate.log" 2>&1; then
   grep -m 20 '%Error' "$build/verilate.log"
   echo "bench build failed, see $build/verilate.log"
   exit 1
