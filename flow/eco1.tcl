@@ -202,8 +202,50 @@ foreach bit {8 9 10 11} {
 
 # write data
 # The write-data registers drive a new net; their old QN nets, which go to the stores, are
-# driven by the gates instead. Scan inputs stay on the registers' own outputs, so that the
-# chains do not pass the gates.
+# driven by the gates instead. The scan path (scan inputs, chain ends and the hold buffers in
+# front of them) stays on the registers' own outputs, so that the chains do not pass the gates.
+# A load belongs to the scan path if it is a scan input, a chain's end gate, or a buffer or
+# inverter whose loads all do.
+proc scan_only {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SI" || [string match scan_out_gate_* [$inst getName]]} {
+        return 1
+    }
+    if {![string match BUF* $master] && ![string match INV* $master] && ![string match HB* $master]} {
+        return 0
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL"} {
+        return 0
+    }
+    foreach load [$out getITerms] {
+        if {[$load isOutputSignal]} {
+            continue
+        }
+        if {![scan_only $load]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Moves the scan path behind net to raw. Where a buffer feeds both the scan path and other
+# loads, its scan loads move to raw past it, and hold repair in shift mode makes up the delay.
+proc split_scan {net raw} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[scan_only $iterm]} {
+            move_pin [$inst getName] [[$iterm getMTerm] getName] $raw
+        } elseif {[string match BUF* [[$inst getMaster] getName]] || [string match HB* [[$inst getMaster] getName]]} {
+            split_scan [[$inst findITerm Y] getNet] $raw
+        }
+    }
+}
+
 set raw_q {}
 set index 0
 foreach {bus width} {wk_wdata 216 pn_wdata 108} {
@@ -212,13 +254,7 @@ foreach {bus width} {wk_wdata 216 pn_wdata 108} {
         set old [pin_net $name QN]
         set raw [new_net "eco1_write_q_$index"]
         move_pin $name QN $raw
-        foreach iterm [$old getITerms] {
-            set load [[$iterm getInst] getName]
-            set pin [[$iterm getMTerm] getName]
-            if {$pin eq "SI" || [string match scan_out_gate_* $load]} {
-                move_pin $load $pin $raw
-            }
-        }
+        split_scan $old $raw
         dict set raw_q $name $raw
         dict set old_d $name $old
         incr index
