@@ -6,9 +6,12 @@ The equalizer ``fde`` is handed to the receiver top as one flat hard block on AS
 between the synchronizer and the PN correlator on its west side and the deinterleaver on its
 east side, and firmware reaches it over AHB-Lite from the north. It runs on the core clock
 ``clk`` (882 ps) and the fabric clock ``hclk`` (2.5 ns), as described in :doc:`specification`
-(Clocks and resets). What the block does at its ports is specified in :doc:`interface`. The
-block passed the whole sign-off in record r14, and the figures below are from that layout
-unless they name another record.
+(Clocks and resets). What the block does at its ports is specified in :doc:`interface`.
+Release 1.0 passed the whole sign-off in record r14. Release 1.1 is the 1.0 layout with the tap
+floor added by an ECO (record r16), with the same pins, outline and placement. Its views come
+from ``make eco1-views`` into ``build/eco1/handoff/`` under the same names, and ``make
+eco1-handoff`` reads them back. The figures below are from the 1.0 layout unless they name
+another record.
 
 Views
 =====
@@ -86,10 +89,48 @@ The die is the core plus 2.16 um on each side, a core of 365.742 x 222.210 um in
 370.062 x 226.530 um, held at the outline of the RTL freeze. The LEF abstract blocks every
 metal from M1 to M9 over the whole die, so the top routes nothing across the block.
 
-The input ``cir_last`` has 16 fF of pin capacitance, against 1 to 5 fF on the other ports,
-because its first buffer stands about 80 um inside the edge. ``htrans[0]`` drives nothing
-inside the block (the slave tells IDLE and BUSY apart by ``htrans[1]`` alone), so the timing
-models have no arc for it.
+In 1.0 the input ``cir_last`` had 16.1 fF of pin capacitance at SS, because its first buffer
+stood about 80 um inside the edge. The 1.1 ECO drives it from a buffer beside its pin. The pin
+capacitance of every input in the 1.1 timing models (``python3 scripts/pin_caps.py`` on
+``fde_slow.lib`` and ``fde_fast.lib``, record r16), with a bus's bits as a range:
+
+===========  ====  ============  ============
+input        bits  SS, fF        FF, fF
+===========  ====  ============  ============
+clk          1     2.70          3.19
+rst_n        1     0.81          0.92
+fr_valid     1     0.75          0.83
+fr_first     1     0.78          0.86
+fr_last      1     0.81          0.88
+fr_seq       4     0.74 - 0.94   0.81 - 1.02
+fr_chan      3     1.48 - 1.58   1.73 - 1.82
+fr_pn        2     0.99 - 1.49   1.07 - 1.73
+fr_i0        12    0.68 - 0.85   0.76 - 0.92
+fr_q0        12    0.68 - 0.70   0.76 - 0.78
+fr_i1        12    0.68 - 0.85   0.76 - 0.92
+fr_q1        12    0.68 - 0.72   0.76 - 0.80
+cir_valid    1     1.40          1.64
+cir_first    1     1.34          1.57
+cir_last     1     0.90          0.97
+cir_seq      4     0.78 - 0.95   0.86 - 1.03
+cir_i        12    0.70 - 1.02   0.77 - 1.14
+cir_q        12    0.73 - 4.63   0.80 - 4.75
+hclk         1     3.42          3.92
+hresetn      1     0.69          0.77
+hsel         1     0.87          0.95
+haddr        12    0.70 - 0.87   0.78 - 0.94
+hwrite       1     0.79          0.87
+hsize        3     0.76 - 0.79   0.84 - 0.87
+htrans       2     0.01 - 0.77   0.01 - 0.84
+hwdata       32    0.69 - 0.86   0.76 - 0.94
+hready       1     0.73          0.80
+scan_en      1     0.81          0.93
+scan_in      16    0.77 - 5.72   0.85 - 5.80
+===========  ====  ============  ============
+
+``htrans[0]`` drives nothing inside the block (the slave tells IDLE and BUSY apart by
+``htrans[1]`` alone), so its 0.01 fF is the pin's wire, and the timing models have no arc for
+it.
 
 VDD and VSS are pins only on M9. Each M9 strap of the grid is a pin over its whole length, north
 to south across the core, 34 for each supply from x = 2.151 to 224.379 um. The straps are 1.6 um

@@ -175,7 +175,9 @@ set flop_master [$db findMaster SDFHx1_ASAP7_75t_L]
 set new_d {}
 set index 0
 foreach {name neighbour} $new_flops {
-    set flop [odb::dbInst_create $block $flop_master $name]
+    # The layout's register names carry their brackets escaped, as the netlist reader stores
+    # them, and the new ones must too, or the extraction and the DEF take them for bus bits.
+    set flop [odb::dbInst_create $block $flop_master [string map {[ \\[ ] \\]} $name]]
     move_pin $name CLK [pin_net $neighbour CLK]
     move_pin $name SE [pin_net $neighbour SE]
     move_pin $name SI [pin_net $neighbour SI]
