@@ -787,8 +787,8 @@ Verification
 The top-level testbench (``tb/``) drives the cases of ``tests/cases`` and checks the ports
 against the model's symbols and the rules of :doc:`interface`. A few faults change nothing at
 the ports, such as a clock gate that stays open or a setting that is loaded a cycle later than
-planned but still before it is used. The RTL holds assertions for these, which every RTL
-simulation evaluates and synthesis ignores:
+planned but still before it is used. From release 1.1 the RTL holds assertions for these
+(``eco/02_assertions.patch``), which every RTL simulation evaluates and synthesis ignores:
 
 =========  =================================  =================================================
 module     assertions                         rule
@@ -805,8 +805,10 @@ fde_xform  (unnamed)                          one request per macro a cycle, and
 =========  =================================  =================================================
 
 ``tests/bench/plant.sh`` builds the bench on copies of the RTL that each hold one planted fault
-and checks that the ``registers`` run fails with the message that belongs to it. The plants
-``gate``, ``tail`` and ``settings`` are the three faults below.
+and checks that the run named for it fails with the message that belongs to it. The plants
+``gate``, ``tail`` and ``settings`` are the three faults below, and ``floor_upper`` and
+``floor_lower`` move a bound of the tap floor by one; these five take the 1.1 RTL
+(``PLANT_RTL=build/eco1/src/rtl``), and all eight plants were caught on it (record r16).
 
 The sign-off's mutant check simulates the design as it rebuilds it, without assertions, so
 these three of its mutants survive. None of them changes any output port in any cycle:
