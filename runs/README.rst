@@ -5,8 +5,9 @@ Runs
 One row for each run that decided something; the record named in the first column gives the
 cause, the fix and the report lines. In the placed runs (r02, r07), WNS and hold are at SS with
 ideal clocks; in r04, r10, r11 and r14 they are the sign-off's worst setup slack (func, SS) and worst hold
-slack (any mode and corner) on the extracted layout. ``signoff.csv`` holds the figures of the
-whole sign-off of r14, written by the sign-off command's ``--record``. Cells from r04 on exclude
+slack (any mode and corner) on the extracted layout; r16 is release 1.1's ECO layout.
+``signoff.csv`` holds the figures of the whole sign-offs of r14 (``fde``) and r16
+(``fde_eco1``), written by the sign-off command's ``--record``. Cells from r04 on exclude
 taps and fill.
 
 ======  ===================  ===========  ========  ========  ========  ==========  =====  ===========
@@ -27,6 +28,8 @@ r11     ECO trial on r10     110,170      +36.2     0         +16.5     0       
 r12     IR, rail ends        .            .         .         .         0           0      .
 r13     RTL after freeze     .            .         .         .         .           .      .
 r14     whole sign-off       99,990       +43.9     0         +9.7      0           0      46,534
+r15     tap floor, model     .            .         .         .         .           .      .
+r16     1.1 ECO sign-off     100,739      +27.1     0         +9.6      0           0      46,625
 ======  ===================  ===========  ========  ========  ========  ==========  =====  ===========
 
 Areas include the nine macros (30,483 um2). A dot marks a figure that the stage does not give.
