@@ -34,7 +34,7 @@ def load(gds, top_name, tap_pattern):
     layout.read(gds)
     top = layout.cell(top_name)
     if top is None:
-        sys.exit(f"drc_full: {gds} has no cell {top_name}")
+        raise ValueError(f"{gds} has no cell {top_name}")
     for layer in CONDUCTORS:
         pins = layout.find_layer(layer, PIN)
         if pins is None:
@@ -161,7 +161,7 @@ def run(args):
     given = list(args.box)
     if args.boxes:
         given += [list(map(float, line.split())) for line in open(args.boxes) if line.strip()]
-    boxes = [db.DBox(*box) for box in given] or [top.dbbox()]
+    boxes = [db.DBox(*box) for box in dict.fromkeys(map(tuple, given))] or [top.dbbox()]
     windows = []
     for box in boxes:
         columns, lines = max(1, math.ceil(box.width() / args.size - 1e-6)), max(1, math.ceil(box.height() / args.size - 1e-6))
