@@ -68,11 +68,45 @@ def cut(top, window, margin, path):
     part.write(str(path))
 
 
-def write_deck(path):
-    """The deck as the platform has it, flat, on one thread: the windows run side by side instead."""
+def write_deck(path, patterns):
+    """The deck as the platform has it, flat and on one thread. With rule patterns, only the outputs of
+    those rules stay, with the derived layers that they use."""
     text = ElementTree.parse(DECK).findtext("text")
     text = re.sub(r"^(deep|flat|threads\(.*|tiles\(.*|tile_borders\(.*|no_borders.*|verbose\(.*)$", "", text, flags=re.M)
+    if patterns:
+        text = select(text, patterns)
     path.write_text(text + f'\nputs "{FINISHED}"\n')
+
+
+def select(text, patterns):
+    """Keeps the lines of the rule section that the chosen outputs need: each statement there is one line."""
+    lines = text.splitlines()
+    start = next(number for number, line in enumerate(lines) if line.startswith('info("DRC section")'))
+    end = next(number for number, line in enumerate(lines) if line.startswith("if OFFGRID"))
+    assigned, wanted = collections.defaultdict(list), []
+    for number in range(start + 1, end):
+        line = lines[number]
+        target = re.match(r"^\(?\s*(\w+(?:\s*,\s*\w+)*)\s*\)?\s*=[^=]", line)
+        if target:
+            for name in re.split(r"\s*,\s*", target.group(1)):
+                assigned[name].append(number)
+        output = re.search(r'\.output\(\s*"([^"]*)"\s*,?\s*(?:"([^"]*)")?', line)
+        if output and any(fnmatch.fnmatch(rule_name(output.group(1), output.group(2) or ""), pattern) for pattern in patterns):
+            wanted.append(number)
+    if not wanted:
+        raise ValueError(f"no rule of the deck matches {', '.join(patterns)}")
+    keep, todo = set(), list(wanted)
+    while todo:
+        number = todo.pop()
+        if number in keep:
+            continue
+        keep.add(number)
+        # A name may be assigned again further down: the use takes the last assignment before it.
+        for word in set(re.findall(r"\b[a-z_]\w*\b", lines[number])):
+            earlier = [line for line in assigned.get(word, []) if line < number]
+            if earlier:
+                todo.append(earlier[-1])
+    return "\n".join(lines[:start + 1] + [lines[number] for number in sorted(keep)] + lines[end:])
 
 
 def rule_name(name, description):
@@ -108,7 +142,10 @@ def check(job):
     start = time.monotonic()
     stem = folder / f"window{number}"
     gds, report, log = stem.with_suffix(".gds"), stem.with_suffix(".lyrdb"), stem.with_suffix(".log")
-    cut(layout.cell(top_name), window, margin, gds)
+    if window is None:
+        layout.write(str(gds))
+    else:
+        cut(layout.cell(top_name), window, margin, gds)
     command = ["klayout", "-b", "-r", str(deck), "-rd", f"in_gds={gds.resolve()}", "-rd", f"report_file={report.resolve()}"]
     with open(log, "w") as output:
         status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT).returncode
@@ -120,7 +157,8 @@ def check(job):
         rules, markers = read_report(report, top_name)
     except (OSError, ValueError, ElementTree.ParseError) as error:
         return number, f"no readable report: {error}", set(), [], 0
-    markers = [marker for marker in markers if db.DBox(*marker[1:]).touches(window)]
+    if window is not None:
+        markers = [marker for marker in markers if db.DBox(*marker[1:]).touches(window)]
     for path in (gds, report, log):
         path.unlink()
     return number, None, rules, markers, time.monotonic() - start
@@ -133,7 +171,8 @@ def main():
     parser.add_argument("--box", nargs=4, type=float, action="append", default=[], metavar=("X1", "Y1", "X2", "Y2"),
                         help="check only this box (um), in windows; may be repeated; default: the whole layout")
     parser.add_argument("--boxes", help="file of boxes to check, one 'X1 Y1 X2 Y2' a line (um)")
-    parser.add_argument("--size", type=float, default=15.0, help="window size (um)")
+    parser.add_argument("--rules", help="comma-separated name patterns of the rules to run; default: all")
+    parser.add_argument("--size", type=float, default=15.0, help="window size (um); 0 runs on the whole layout at once")
     parser.add_argument("--margin", type=float, default=1.0, help="context read around each window (um)")
     parser.add_argument("--jobs", type=int, default=4, help="windows checked at once, one thread each")
     parser.add_argument("--taps", default="TAPCELL*", help="name pattern of the tap cells")
@@ -154,7 +193,7 @@ def run(args):
     folder = Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
     deck = folder / "deck.drc"
-    write_deck(deck)
+    write_deck(deck, args.rules.split(",") if args.rules else [])
     top = load(args.gds, args.top, args.taps)
 
     # windows
@@ -162,8 +201,11 @@ def run(args):
     if args.boxes:
         given += [list(map(float, line.split())) for line in open(args.boxes) if line.strip()]
     boxes = [db.DBox(*box) for box in dict.fromkeys(map(tuple, given))] or [top.dbbox()]
-    windows = []
-    for box in boxes:
+    # Without a window size the whole layout goes to the deck in one run, as it was read; this
+    # serves for a few rules at a time.
+    whole = args.size <= 0 and not given
+    windows = [None] if whole else []
+    for box in [] if whole else boxes:
         columns, lines = max(1, math.ceil(box.width() / args.size - 1e-6)), max(1, math.ceil(box.height() / args.size - 1e-6))
         width, height = box.width() / columns, box.height() / lines
         for column in range(columns):
@@ -188,7 +230,8 @@ def run(args):
                 print(f"drc_full: {done} of {len(windows)} windows, {time.monotonic() - start:.0f} s", flush=True)
 
     area = " + ".join(f"({box.left:g}, {box.bottom:g}) to ({box.right:g}, {box.top:g})" for box in boxes)
-    print(f"drc_full: {args.gds}, {area}, {len(windows)} windows of up to {args.size:g} um, {len(rules or [])} rules, "
+    pieces = "the whole layout at once" if whole else f"{len(windows)} windows of up to {args.size:g} um"
+    print(f"drc_full: {args.gds}, {area}, {pieces}, {len(rules or [])} rules, "
           f"{args.jobs} jobs: {time.monotonic() - start:.0f} s, {busy:.0f} s in windows")
     for error in errors:
         print(f"drc_full: {error}")
