@@ -48,7 +48,7 @@ HANDOFF_DIR = build/handoff
 # The GDS merge takes its technology, LEFs and cell layouts from the flow settings.
 GDS_INPUTS = $(shell echo 'source flow/settings.tcl; puts "--lyt $$klayout_tech --lef [concat $$tech_lef $$cell_lefs $$macro_lefs] --gds $$cell_gds --allow-empty $$macro_cell"' | tclsh)
 
-.PHONY: ci function checks trial signoff synth floorplan place cts route eco gds views handoff early fpcheck fanout equiv image clean
+.PHONY: ci function checks trial signoff synth floorplan place cts route eco gds views handoff drc reroute early fpcheck fanout equiv image clean
 
 # continuous integration
 ci: function checks place fanout fpcheck early equiv
@@ -164,6 +164,30 @@ signoff: gds views
 	scripts/own_check.sh slvt scripts/slvt_share.sh $(FINAL_DEF)
 	scripts/own_check.sh scan tests/scan/run.sh $(FLOW_DIR)/eco/$(DESIGN)_final.v
 	grep -q '"verdict": "PASS"' build/signoff/$(DESIGN)/report.json
+
+# The kit's DRC deck over the whole final layout, in windows side by side. It took 93 minutes on
+# four jobs, so it stays out of CI. It exits 1 on any marker, those of a stock block's rule classes
+# included.
+DRC = $(or $(PYTHON_EXE),python3) scripts/drc_full.py
+DRC_JOBS ?= 4
+drc: gds
+	$(DRC) $(FINAL_GDS) --top $(DESIGN) --jobs $(DRC_JOBS) --out $(FLOW_DIR)/drc
+
+# Reroute of the nets in ECO_NETS on the final layout, with the DRC of the touched area before
+# and after. Only markers that were not there before fail it.
+REROUTE_DIR = $(FLOW_DIR)/reroute
+reroute: gds
+	test -n "$(ECO_NETS)"
+	rm -rf $(REROUTE_DIR)
+	mkdir -p $(REROUTE_DIR)
+	ECO_NETS="$(ECO_NETS)" ECO_DIR=$(REROUTE_DIR) $(PNR) scripts/eco_reroute.tcl 2>&1 | tee $(REROUTE_DIR)/reroute.log
+	! grep -E '$(PNR_FAILS)' $(REROUTE_DIR)/reroute.log
+	$(GDS_MERGE) scripts/merge_gds.py --def $(REROUTE_DIR)/$(DESIGN)_final.def $(GDS_INPUTS) --top $(DESIGN) \
+		--output $(REROUTE_DIR)/$(DESIGN)_final.gds
+	$(DRC) $(FINAL_GDS) --top $(DESIGN) --boxes $(REROUTE_DIR)/boxes.txt --jobs $(DRC_JOBS) \
+		--out $(REROUTE_DIR)/drc_before || [ $$? -eq 1 ]
+	$(DRC) $(REROUTE_DIR)/$(DESIGN)_final.gds --top $(DESIGN) --boxes $(REROUTE_DIR)/boxes.txt --jobs $(DRC_JOBS) \
+		--baseline $(REROUTE_DIR)/drc_before/markers.txt --out $(REROUTE_DIR)/drc_after
 
 # checks of the placed design
 early: place
