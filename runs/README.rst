@@ -27,6 +27,9 @@ r11     ECO trial on r10     110,170      +36.2     0         +16.5     0       
 r12     IR, rail ends        .            .         .         .         0           0      .
 r13     RTL after freeze     .            .         .         .         .           .      .
 r14     whole sign-off       99,990       +43.9     0         +9.7      0           0      46,534
+r15     DRC of r14, whole    .            .         .         .         .           0      .
 ======  ===================  ===========  ========  ========  ========  ==========  =====  ===========
 
 Areas include the nine macros (30,483 um2). A dot marks a figure that the stage does not give.
+The DRC figure of r15 counts markers beyond a stock block's rule classes over the whole layout,
+where the sign-off draws windows of it.
