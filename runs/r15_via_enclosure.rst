@@ -17,9 +17,10 @@ so a cut edge never reads as a fault. The taps within 30 um are added, because t
 ACTIVE.LUP.1 looks that far. Markers are counted by rule. The script exits 1 on any marker that
 a baseline list (``--baseline``) does not hold, and 2 when the deck cannot run.
 ``--rules`` keeps only the named rules and the derived layers that they use, and ``--size 0``
-runs them on the whole layout at once. The two runs behind this record were::
+runs them on the whole layout at once. The two runs behind this record were these (the first is
+what ``make drc`` runs)::
 
-    make drc DRC_JOBS=4
+    python3 scripts/drc_full.py build/flow/eco/fde_final.gds --size 15 --jobs 4
     python3 scripts/drc_full.py build/flow/eco/fde_final.gds --rules V1.M2.EN.2 --size 0
 
 The deck's own modes did not serve at this size:
