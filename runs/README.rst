@@ -30,6 +30,10 @@ r13     RTL after freeze     .            .         .         .         .       
 r14     whole sign-off       99,990       +43.9     0         +9.7      0           0      46,534
 r15     tap floor, model     .            .         .         .         .           .      .
 r16     1.1 ECO sign-off     100,739      +27.1     0         +9.6      0           0      46,625
+r17     DRC of r14, whole    .            .         .         .         .           0      .
+r18     release 1.1          100,739      +27.1     0         +9.6      0           0      46,625
 ======  ===================  ===========  ========  ========  ========  ==========  =====  ===========
 
 Areas include the nine macros (30,483 um2). A dot marks a figure that the stage does not give.
+The DRC figure of r17 counts markers beyond a stock block's rule classes over the whole layout,
+where the sign-off draws windows of it.
