@@ -628,6 +628,78 @@ account for the rest:
 The planned size is therefore corrected to about 90,000 synthesized and 100,000 placed cells,
 and nothing was padded or cut to approach the old figure.
 
+Power
+=====
+
+Release 1.1 takes 99.35 mW on the six-channel workload (``tests/cases/workload``) at 882 ps,
+at the sign-off's typical corner with its adder of 2.5 mW for each macro (record r19). More
+than half of it is clock power spent on registers and macros that hold their values:
+
+=======================  ========  ==========================================================
+class                    mW        note
+=======================  ========  ==========================================================
+macros                   51.46     22.50 of it the adder; 28.96 from the macros' Liberty
+registers                27.23     19,961 flops, mostly clock-pin power
+clock network             8.56     444 buffers, 4 unit gates
+combinational            12.10
+leakage                   1.51     included in the classes above
+=======================  ========  ==========================================================
+
+The macro's Liberty charges 1.345 pJ on each edge of its clock, whatever its chip enable is, so
+a macro costs 3.05 mW with its clock running and nearly nothing without. In 1.1 every macro is
+clocked in every cycle. Store A is accessed in 29% of the cycles, B and C in 70%, and the three
+P macros in 4.5 to 6.8%. The equalizer lanes hold 4,625 flops each, a quarter of the block's,
+and take 8.9 mW each with their share of the logic. They sit behind the transform engine's
+gate, which is open in 81% of the cycles, but work only in the two equalize passes and the
+estimate pass, 5,856 cycles of a 104,505-cycle slot (5.6%). Their operand register loads from
+the read data or the kernel in every cycle, so their multipliers toggle through every transform
+pass as well, and their busiest pipeline bits change in 38% of the cycles.
+
+We take two measures:
+
+=====================  ===================================  ==========  ===========================
+measure                enable                               expected    cost
+=====================  ===================================  ==========  ===========================
+macro clock gates      the macro's chip enable, one gate    16.7 mW    9 ICGs; the chip enable
+(9 gates)              beside each macro's clock pin                    path ends at the gate
+equalizer lane gates   from the edge that takes an          about 20 mW 2 ICGs; one more rank of
+(2 gates)              operand to the edge after the last               tree in the lanes
+                       result
+=====================  ===================================  ==========  ===========================
+
+The macro saving is the clock energy of the cycles without an access: 2 x 3.05 mW x 0.71 for A,
+2 x 3.05 x 0.30 for B and for C, and 3.05 x (0.955 + 0.955 + 0.932) for P. The lane saving is
+94% of the lanes' registers and logic (17.9 mW) and of the clock tree below them (4.0 of 8.5
+mW, by their share of the sinks). Together the two should bring the block to about 62 mW,
+against the specification's ceiling of 84 mW.
+
+Each gate is an ``fde_clkgate`` with the rules of the unit gates (Clock gates): the kit's ICG,
+test enable on ``scan_en`` and open during the core reset. A macro's gate passes exactly the
+edges whose chip enable is high. A write takes that edge, and a read word stays on the macro's
+output until the next access, so the read data are at rest whenever the clock stops. The
+equalizer's request is the OR of its operand strobe, its input valid and the 27 stages of the
+write strobe's delay line beside it, and one more cycle, so that the edge after the last result
+empties the equalizer's valid pipeline. Its operand and ``c`` registers move behind the gate, so
+the multipliers hold their inputs outside the equalizer passes. The route select of the operand
+stays on the engine's clock, since the first operand of a pass must see the pass's own select.
+
+The timing cost is small. A chip enable is a register, or an OR of registers in the store
+merge, and reaches its gate with most of a period to spare, since the gate sits beside the
+macro at the end of the tree. The equalizer's request comes from the lane's valid registers
+through three gates. The tree builder balances the gated branches against the rest, so the
+lanes' registers see one ICG more than before at the same insertion delay. The area is 11 ICGs
+and the buffers of the rebalanced tree. Each gate has an RTL assertion (Verification), and a
+planted fault that stops the equalizer's clock one cycle early is caught.
+
+We leave these alone, since the figures promise little:
+
+- The kernel lanes (15 mW) are busy in the 42 transform passes, 77% of a slot, against the
+  engine gate's 81%, so a gate of their own would save under 1 mW.
+- The transform control (3.5 mW) loads its index and request registers in every pass.
+- The padding rebuild (1.0 mW), front end and output are behind unit gates that are open 7.7%,
+  8.6% and 3.7% of the time.
+- The register file (0.6 mW) and the slicer lanes (0.2 mW each).
+
 Floorplan
 =========
 

@@ -32,6 +32,7 @@ r15     tap floor, model     .            .         .         .         .       
 r16     1.1 ECO sign-off     100,739      +27.1     0         +9.6      0           0      46,625
 r17     DRC of r14, whole    .            .         .         .         .           0      .
 r18     release 1.1          100,739      +27.1     0         +9.6      0           0      46,625
+r19     power of 1.1         .            .         .         .         .           .      .
 ======  ===================  ===========  ========  ========  ========  ==========  =====  ===========
 
 Areas include the nine macros (30,483 um2). A dot marks a figure that the stage does not give.
