@@ -1,7 +1,6 @@
 # rockfish-fde: the fde block from RTL to GDS and its hand-off views, and their checks
 
 include tools/flow.mk
-include tools/eco.mk
 
 # the machine's flow scripts and process kits, where the environment does not name them
 export FLOW_HOME ?= /opt/orfs/flow
@@ -57,7 +56,7 @@ GDS_INPUTS = $(shell echo 'source flow/settings.tcl; puts "--lyt $$klayout_tech 
 .PHONY: ci function checks trial signoff synth floorplan place cts route eco gds views handoff drc reroute early fpcheck fanout equiv image clean
 
 # continuous integration
-ci: function checks place fanout fpcheck early equiv eco1-function
+ci: function checks place fanout fpcheck early equiv
 
 function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(or $(JOBS),14)
@@ -215,105 +214,5 @@ image: place
 	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_IMAGE=$(FLOW_DIR)/place/$(DESIGN)_placed.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) scripts/layout_image.tcl
 
-# Release 1.1
-# The tap floor is an ECO on the final 1.0 layout, whose RTL and scripts stay as they are. The
-# patches in eco/ are applied to a copy of the RTL and tests, whose synthesis is the reference
-# for the ECO's equivalence check. The ECO's own gates come from eco/tap_floor_gates.v.
-ECO1_DIR = build/eco1
-ECO1_SRC = $(ECO1_DIR)/src
-ECO1_FLOW = $(ECO1_DIR)/flow
-ECO1_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO1_COPY = Makefile design.json rtl tb tests model scripts tools constraints
-ECO1_SRC_KEY := $(call key,eco1src,$(ECO1_PATCHES) $(shell find $(ECO1_COPY) -type f | sort))
-ECO1_SYNTH_KEY := $(call key,eco1synth,$(ECO1_PATCHES) $(RTL) $(HEADERS) $(SDC) tools/synth.tcl tools/flow.mk flow/settings.tcl)
-ECO1_GATES_KEY := $(call key,eco1gates,eco/tap_floor_gates.v eco/tap_floor_gates.sdc tools/synth_gates.tcl tools/eco.mk flow/settings.tcl)
-ECO1_KEY := $(call key,$(ECO_KEY) $(ECO1_GATES_KEY),flow/eco1.tcl scripts/clock_report.tcl)
-ECO1_GDS_KEY := $(call key,$(ECO1_KEY),scripts/merge_gds.py)
-ECO1_VIEWS_KEY := $(call key,$(ECO1_GDS_KEY),flow/views.tcl)
-ECO1_VIEWS = VIEWS_SOURCE=$(ECO1_FLOW) HANDOFF_DIR=$(ECO1_DIR)/handoff \
-	VIEWS_DONE=$(ECO1_DIR)/views/done.$(ECO1_VIEWS_KEY)
-
-ECO1_SRC_DONE = $(ECO1_SRC)/done.$(ECO1_SRC_KEY)
-ECO1_SYNTH_DONE = $(ECO1_DIR)/synth/done.$(ECO1_SYNTH_KEY)
-ECO1_GATES_DONE = $(ECO1_DIR)/gates/done.$(ECO1_GATES_KEY)
-ECO1_DONE = $(ECO1_FLOW)/done.$(ECO1_KEY)
-ECO1_GDS_DONE = $(ECO1_DIR)/gds/done.$(ECO1_GDS_KEY)
-ECO1_DEF = $(ECO1_FLOW)/$(DESIGN)_final.def
-ECO1_GDS = $(ECO1_FLOW)/$(DESIGN)_final.gds
-
-.PHONY: eco1-src eco1-synth eco1 eco1-gds eco1-views eco1-handoff eco1-function eco1-checks signoff-eco1
-
-eco1-src: $(ECO1_SRC_DONE)
-eco1-synth: $(ECO1_SYNTH_DONE)
-eco1: $(ECO1_DONE)
-eco1-gds: $(ECO1_GDS_DONE)
-
-$(ECO1_SRC_DONE):
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r $(ECO1_COPY) $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do \
-		patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	touch $@
-
-$(ECO1_SYNTH_DONE): | $(ECO1_SRC_DONE)
-	rm -rf $(ECO1_DIR)/synth
-	mkdir -p $(ECO1_DIR)/synth
-	$(SYNTH) $(ECO1_DIR)/synth/$(DESIGN)_synth.v constraints/$(DESIGN)_func.sdc $(ECO1_SRC)/rtl \
-		$$(ls $(ECO1_SRC)/rtl/*.v | sort) 2>&1 | tee $(ECO1_DIR)/synth/synth.log
-	! grep -E '$(SYNTH_FAILS)' $(ECO1_DIR)/synth/synth.log
-	touch $@
-
-$(ECO1_GATES_DONE):
-	rm -rf $(ECO1_DIR)/gates
-	mkdir -p $(ECO1_DIR)/gates
-	$(SYNTH_GATES) $(ECO1_DIR)/gates/tap_floor_gates.v tap_floor_gates eco/tap_floor_gates.v \
-		eco/tap_floor_gates.sdc 2>&1 | tee $(ECO1_DIR)/gates/synth.log
-	! grep -E '$(SYNTH_FAILS)' $(ECO1_DIR)/gates/synth.log
-	touch $@
-
-$(ECO1_DONE): | $(ECO_DONE) $(ECO1_GATES_DONE)
-	rm -rf $(ECO1_FLOW)
-	mkdir -p $(ECO1_FLOW)
-	ECO1_DIR=$(ECO1_FLOW) ECO1_GATES=$(ECO1_DIR)/gates/tap_floor_gates.v $(PNR) flow/eco1.tcl \
-		2>&1 | tee $(ECO1_FLOW)/eco1.log
-	! grep -E '$(PNR_FAILS)' $(ECO1_FLOW)/eco1.log
-	cat $(ECO1_FLOW)/eco.txt
-	LAYOUT_DEF=$(ECO1_DEF) LAYOUT_IMAGE=$(ECO1_FLOW)/$(DESIGN)_final.png QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) scripts/layout_image.tcl
-	touch $@
-
-$(ECO1_GDS_DONE): | $(ECO1_DONE)
-	rm -rf $(ECO1_DIR)/gds $(ECO1_GDS)
-	mkdir -p $(ECO1_DIR)/gds
-	$(GDS_MERGE) scripts/merge_gds.py --def $(ECO1_DEF) $(GDS_INPUTS) --top $(DESIGN) --output $(ECO1_GDS) \
-		2>&1 | tee $(ECO1_DIR)/gds/gds.log
-	touch $@
-
-# hand-off views of the ECO layout in build/eco1/handoff, and their read-back
-eco1-views: eco1-gds
-	$(MAKE) views $(ECO1_VIEWS)
-
-eco1-handoff: eco1-views
-	$(MAKE) handoff $(ECO1_VIEWS)
-
-# the sign-off's first checks on the patched copy, for continuous integration
-eco1-function: eco1-src
-	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out build/signoff/eco1-function \
-		-j $(or $(JOBS),14)
-
-# the project's own checks on the patched copy
-eco1-checks: eco1-src
-	$(MAKE) -C $(ECO1_SRC) checks
-
-# the whole sign-off of the ECO layout, then the project's own checks on it
-signoff-eco1: eco1-gds eco1-synth eco1-views
-	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || true
-	$(MAKE) eco1-checks
-	scripts/own_check.sh slvt scripts/slvt_share.sh $(ECO1_DEF)
-	scripts/own_check.sh scan tests/scan/run.sh $(ECO1_FLOW)/$(DESIGN)_final.v
-	grep -q '"verdict": "PASS"' build/signoff/$(DESIGN)_eco1/report.json
-
 clean:
-	rm -rf $(FLOW_DIR) $(ECO1_DIR)
+	rm -rf $(FLOW_DIR)

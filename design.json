@@ -54,7 +54,8 @@
       "+test=resets",
       "+test=bridge",
       "+test=cir_sequence",
-      "+test=registers"
+      "+test=registers",
+      "+test=floor"
     ]
   },
   "spec": "doc/specification.rst",

@@ -125,6 +125,19 @@ module fde #(
         .gated_clk   (output_clk)
     );
 
+    // Gate checks
+    // With scan_en low, a unit's clock runs only on its own request or in reset. The request
+    // is sampled before the gated edge, as the ICG's latch takes it. An unknown request or
+    // reset passes, since a four-state run starts with both unknown.
+    frontend_gate_check: assert property (@(posedge frontend_clk)
+        scan_en !== 1'b0 || frontend_enable !== 1'b0 || core_rst_n !== 1'b1);
+    xform_gate_check: assert property (@(posedge xform_clk)
+        scan_en !== 1'b0 || xform_enable !== 1'b0 || core_rst_n !== 1'b1);
+    padding_gate_check: assert property (@(posedge padding_clk)
+        scan_en !== 1'b0 || padding_enable !== 1'b0 || core_rst_n !== 1'b1);
+    output_gate_check: assert property (@(posedge output_clk)
+        scan_en !== 1'b0 || output_enable !== 1'b0 || core_rst_n !== 1'b1);
+
     // Registers and the fabric crossing
 
     wire         acc_valid;
@@ -138,6 +151,7 @@ module fde #(
     wire [11:0]  cfg_qam;
     wire [191:0] cfg_sigma2;
     wire [31:0]  cfg_eps;
+    wire [3:0]   cfg_floor;
 
     wire         ev_frame_length;
     wire         ev_cir_length;
@@ -224,6 +238,7 @@ module fde #(
         .cfg_qam         (cfg_qam),
         .cfg_sigma2      (cfg_sigma2),
         .cfg_eps         (cfg_eps),
+        .cfg_floor       (cfg_floor),
         .ev_frame_length (ev_frame_length),
         .ev_cir_length   (ev_cir_length),
         .ev_channel      (ev_channel),
@@ -322,6 +337,7 @@ module fde #(
     wire [1:0]   frame_qam;
     wire [31:0]  frame_sigma2;
     wire [31:0]  frame_eps;
+    wire [3:0]   frame_floor;
     wire [9:0]   cir_taps;
     wire [11:0]  body_limit;
     wire         pad_clear;
@@ -352,6 +368,7 @@ module fde #(
         .cfg_qam         (cfg_qam),
         .cfg_sigma2      (cfg_sigma2),
         .cfg_eps         (cfg_eps),
+        .cfg_floor       (cfg_floor),
         .input_closed    (input_closed),
         .cir_closed      (cir_closed),
         .frame_end       (frame_end),
@@ -363,6 +380,7 @@ module fde #(
         .frame_qam       (frame_qam),
         .frame_sigma2    (frame_sigma2),
         .frame_eps       (frame_eps),
+        .frame_floor     (frame_floor),
         .cir_taps        (cir_taps),
         .body_limit      (body_limit),
         .pad_clear       (pad_clear),
@@ -469,6 +487,7 @@ module fde #(
         .step_zero_limit (step_zero_limit),
         .step_last_op    (step_last_op),
         .step_window     (step_window),
+        .frame_floor     (frame_floor),
         .step_chan       (step_chan),
         .step_qam        (step_qam),
         .step_mmse_c     (step_mmse_c),
@@ -479,12 +498,12 @@ module fde #(
         .wk_ce           (xform_wk_ce),
         .wk_we           (xform_wk_we),
         .wk_addr         (xform_wk_addr),
-        .wk_wdata        (xform_wk_wdata),
+        .wk_data         (xform_wk_wdata),
         .wk_rdata        (wk_rdata),
         .pn_ce           (xform_pn_ce),
         .pn_we           (xform_pn_we),
         .pn_addr         (xform_pn_addr),
-        .pn_wdata        (xform_pn_wdata)
+        .pn_data         (xform_pn_wdata)
     );
 
     // Padding rebuild

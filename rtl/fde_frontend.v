@@ -36,6 +36,7 @@ module fde_frontend (
     input  wire [11:0]  cfg_qam,
     input  wire [191:0] cfg_sigma2,
     input  wire [31:0]  cfg_eps,
+    input  wire [3:0]   cfg_floor,
 
     // sequencer
     input  wire         input_closed,
@@ -49,6 +50,7 @@ module fde_frontend (
     output reg  [1:0]   frame_qam,
     output reg  [31:0]  frame_sigma2,
     output reg  [31:0]  frame_eps,
+    output reg  [3:0]   frame_floor,
     output reg  [9:0]   cir_taps,
     output reg  [11:0]  body_limit,
     output reg          pad_clear,
@@ -249,6 +251,7 @@ module fde_frontend (
             frame_qam <= 2'd0;
             frame_sigma2 <= 32'd0;
             frame_eps <= 32'd0;
+            frame_floor <= 4'd0;
             frame_length <= 10'd420;
             frame_head_pairs <= 9'd210;
             frame_beats <= 12'd2100;
@@ -258,6 +261,7 @@ module fde_frontend (
             frame_qam <= chan_qam;
             frame_sigma2 <= chan_sigma2;
             frame_eps <= cfg_eps;
+            frame_floor <= cfg_floor;
             case (fr_pn)
                 2'd1: begin
                     frame_length <= 10'd595;

@@ -18,6 +18,7 @@ module fde_regs (
     output [11:0]  cfg_qam,
     output [191:0] cfg_sigma2,
     output [31:0]  cfg_eps,
+    output [3:0]   cfg_floor,
 
     input          ev_frame_length,
     input          ev_cir_length,
@@ -38,6 +39,7 @@ localparam [31:0] ID_VALUE = 32'h4644_4501;
 localparam CHANNELS = 6;
 
 reg        ctrl_enable;
+reg [3:0]  ctrl_floor;
 reg [4:0]  stat_sticky;
 reg [31:0] eps;
 
@@ -65,6 +67,14 @@ always @(posedge clk) begin
     end
 end
 
+always @(posedge clk) begin
+    if (!rst_n) begin
+        ctrl_floor <= 4'd0;
+    end else if (write && global_word && offset == 2'd0) begin
+        ctrl_floor <= acc_wdata[11:8];
+    end
+end
+
 wire [4:0] stat_events = {ev_cir_late, ev_pn_code, ev_channel, ev_cir_length, ev_frame_length};
 wire [4:0] stat_clear = (write && global_word && offset == 2'd1) ? acc_wdata[4:0] : 5'd0;
 
@@ -86,6 +96,7 @@ end
 
 assign enable = ctrl_enable;
 assign cfg_eps = eps;
+assign cfg_floor = ctrl_floor;
 
 // Channel registers
 
@@ -163,7 +174,7 @@ always @(*) begin
     global_rdata = 32'd0;
     if (global_word) begin
         case (offset)
-            2'd0: global_rdata = {31'd0, ctrl_enable};
+            2'd0: global_rdata = {20'd0, ctrl_floor, 7'd0, ctrl_enable};
             2'd1: global_rdata = {23'd0, busy, 3'd0, stat_sticky};
             2'd2: global_rdata = ID_VALUE;
             default: global_rdata = eps;

@@ -372,4 +372,22 @@ module fde_seq (
         .enable (output_enable)
     );
 
+    // Request checks
+    // A request is low from the 32nd cycle after its unit's last done, and once low it rises
+    // again only with a start.
+    // verilator lint_off TICKCOUNT
+    xform_request_end: assert property (@(posedge clk) disable iff (!rst_n)
+        $past(last_step_done, 32) |-> !xform_enable);
+    xform_request_rest: assert property (@(posedge clk) disable iff (!rst_n)
+        !xform_enable |=> !xform_enable || step_start);
+    padding_request_end: assert property (@(posedge clk) disable iff (!rst_n)
+        $past(padding_done, 32) |-> !padding_enable);
+    padding_request_rest: assert property (@(posedge clk) disable iff (!rst_n)
+        !padding_enable |=> !padding_enable || padding_start);
+    output_request_end: assert property (@(posedge clk) disable iff (!rst_n)
+        $past(output_done, 32) |-> !output_enable);
+    output_request_rest: assert property (@(posedge clk) disable iff (!rst_n)
+        !output_enable |=> !output_enable || output_start);
+    // verilator lint_on TICKCOUNT
+
 endmodule

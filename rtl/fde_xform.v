@@ -18,6 +18,7 @@ module fde_xform #(
     input  wire [11:0]  step_zero_limit,
     input  wire [1:0]   step_last_op,
     input  wire [9:0]   step_window,
+    input  wire [3:0]   frame_floor,
     input  wire [2:0]   step_chan,
     input  wire [1:0]   step_qam,
     input  wire [31:0]  step_mmse_c,
@@ -26,12 +27,12 @@ module fde_xform #(
     output reg  [5:0]   wk_ce,
     output reg  [5:0]   wk_we,
     output reg  [65:0]  wk_addr,
-    output reg  [215:0] wk_wdata,
+    output wire [215:0] wk_data,
     input  wire [215:0] wk_rdata,
     output reg  [2:0]   pn_ce,
     output reg  [2:0]   pn_we,
     output reg  [32:0]  pn_addr,
-    output reg  [107:0] pn_wdata
+    output wire [107:0] pn_data
 );
 
     localparam [1:0] OP_IFFT = 2'd1;
@@ -257,6 +258,15 @@ module fde_xform #(
         end
     end
 
+    // From the cycle after a transform pass is launched until the next launch, the kernel has
+    // that pass's radix (4, 3, 3, 3, 5, 7 as codes 0, 1, 1, 1, 2, 3), direction and shift.
+    kernel_settings_check: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+        step_busy && !launch && !equalize |-> kernel_shift == shifts[2 * pass +: 2]
+                                             && kernel_inverse == (op == OP_IFFT)
+                                             && kernel_radix == (pass == 3'd0 ? 2'd0
+                                                               : pass == 3'd4 ? 2'd2
+                                                               : pass == 3'd5 ? 2'd3 : 2'd1));
+
     // index generators
     wire [11:0] read_index [0:1];
     wire        read_active [0:1];
@@ -354,6 +364,9 @@ module fde_xform #(
     reg  [23:0] write_data_select [0:1];
     reg  [11:0] pn_data_select [0:1];
     wire [35:0] lane_result [0:1];
+    wire [1:0]  tap_below;
+    reg  [215:0] wk_wdata;
+    reg  [107:0] pn_wdata;
     wire        lane_next [0:1];
     wire        kernel_ahead [0:1];
 
@@ -497,6 +510,16 @@ module fde_xform #(
                     .out_next            (kernel_next),
                     .out_valid           (kernel_valid),
                     .out_data            (kernel_data)
+                );
+
+                // The window pass writes the kernel's output, so the floor tests that.
+                fde_xform_floor u_floor (
+                    .clk    (clk),
+                    .load   (launch_settings[2]),
+                    .level  (frame_floor),
+                    .data   (kernel_data),
+                    .active (window_active),
+                    .below  (tap_below[lane])
                 );
 
                 // slicer on the last pass of the IFFT of X
@@ -651,6 +674,7 @@ module fde_xform #(
                 end
             end else begin : absent
                 assign lane_result[lane] = 36'd0;
+                assign tap_below[lane] = 1'b0;
                 assign lane_next[lane] = 1'b0;
                 assign kernel_ahead[lane] = 1'b0;
 
@@ -718,6 +742,33 @@ module fde_xform #(
                                         | ({9{pn_data_select[1][9 + i]}} & lane_result[1][35:27]);
         end
     end
+
+    // tap floor
+    // A tap of the window pass below the floor goes to the stores as zero, in store B and in
+    // the PN tail. The clear of each quarter word is registered with the write data, so that
+    // the floor test has a whole cycle from the kernel's output.
+    reg [23:0] write_keep;
+    reg [11:0] pn_keep;
+
+    always @(posedge clk) begin
+        write_keep <= ~(({24{tap_below[0]}} & write_data_select[0]) | ({24{tap_below[1]}} & write_data_select[1]));
+        pn_keep <= ~(({12{tap_below[0]}} & pn_data_select[0]) | ({12{tap_below[1]}} & pn_data_select[1]));
+    end
+
+    genvar quarter;
+    genvar macro;
+    generate
+        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : keep_quarters
+            for (macro = 0; macro < 6; macro = macro + 1) begin : keep_wk
+                assign wk_data[36 * macro + 9 * quarter +: 9] = wk_wdata[36 * macro + 9 * quarter +: 9]
+                                                             & {9{write_keep[6 * quarter + macro]}};
+            end
+            for (macro = 0; macro < 3; macro = macro + 1) begin : keep_pn
+                assign pn_data[36 * macro + 9 * quarter +: 9] = pn_wdata[36 * macro + 9 * quarter +: 9]
+                                                             & {9{pn_keep[3 * quarter + macro]}};
+            end
+        end
+    endgenerate
 
     // no macro gets two requests in one cycle
     reg [5:0] macro_requests [0:5];

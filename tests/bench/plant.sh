@@ -2,9 +2,7 @@
 # Builds the testbench on copies of the RTL, each with one planted fault, and checks that the
 # run named for it fails with the message that belongs to it:
 # plant.sh [latency|gap|request|gate|tail|settings|floor_upper|floor_lower ...]
-# PLANT_RTL names the RTL folder (rtl by default). The gate, tail and settings plants are caught
-# by assertions of release 1.1, and the floor plants need its tap floor, so these six take
-# PLANT_RTL=build/eco1/src/rtl.
+# With no names it runs them all. PLANT_RTL names the RTL folder (rtl by default).
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -12,7 +10,7 @@ build=build/plant
 source_rtl=${PLANT_RTL:-rtl}
 plants=("$@")
 if [ ${#plants[@]} -eq 0 ]; then
-  plants=(latency gap request)
+  plants=(latency gap request gate tail settings floor_upper floor_lower)
 fi
 
 failed=0

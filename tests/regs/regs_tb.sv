@@ -98,6 +98,7 @@ module regs_tb;
   wire [11:0] cfg_qam;
   wire [191:0] cfg_sigma2;
   wire [31:0] cfg_eps;
+  wire [3:0]  cfg_floor;
   logic ev_frame_length = 1'b0;
   logic ev_cir_length = 1'b0;
   logic ev_channel = 1'b0;
@@ -172,6 +173,7 @@ module regs_tb;
     .cfg_qam(cfg_qam),
     .cfg_sigma2(cfg_sigma2),
     .cfg_eps(cfg_eps),
+    .cfg_floor(cfg_floor),
     .ev_frame_length(ev_frame_length),
     .ev_cir_length(ev_cir_length),
     .ev_channel(ev_channel),
@@ -211,6 +213,7 @@ module regs_tb;
   // cleared by the core reset, so it states what every read must return.
 
   logic m_enable;
+  logic [3:0] m_floor;
   logic [4:0] m_stat;
   logic [31:0] m_eps;
   logic [1:0] m_qam[6];
@@ -220,6 +223,7 @@ module regs_tb;
 
   function automatic void model_clear();
     m_enable = 1'b0;
+    m_floor = 4'd0;
     m_stat = '0;
     m_eps = '0;
     for (int c = 0; c < 6; c++) begin
@@ -240,7 +244,7 @@ module regs_tb;
     int c;
 
     case (word)
-      10'h000: return {31'd0, m_enable};
+      10'h000: return {20'd0, m_floor, 7'd0, m_enable};
       10'h001: return {23'd0, busy, 3'd0, m_stat};
       10'h002: return ID_VALUE;
       10'h003: return m_eps;
@@ -296,7 +300,10 @@ module regs_tb;
         if (mapped(acc_addr) && acc_write) begin
           c = (acc_addr - 10'h040) / 4;
           case (acc_addr)
-            10'h000: m_enable = acc_wdata[0];
+            10'h000: begin
+              m_enable = acc_wdata[0];
+              m_floor = acc_wdata[11:8];
+            end
             10'h001: clear = acc_wdata[4:0];
             10'h003: m_eps = acc_wdata;
             default: begin
@@ -322,6 +329,7 @@ module regs_tb;
   always @(negedge clk) begin
     if (core_rst_n) begin
       expect_true(enable == m_enable, "enable differs from CTRL");
+      expect_true(cfg_floor == m_floor, "cfg_floor differs from CTRL");
       expect_true(cfg_eps == m_eps, "cfg_eps differs from EPS");
       for (int c = 0; c < 6; c++) begin
         expect_true(cfg_qam[2*c +: 2] == m_qam[c], $sformatf("cfg_qam of channel %0d", c));
@@ -898,7 +906,7 @@ module regs_tb;
     for (int pass = 0; pass < 3; pass++) begin
       value = pass == 0 ? 32'hffff_ffff : pass == 1 ? 32'h0 : $urandom();
       write_reg(12'h000, value);
-      read_reg(12'h000, value & 32'h1);
+      read_reg(12'h000, value & 32'h0000_0f01);
       write_reg(12'h00C, value ^ 32'h1234_5678);
       read_reg(12'h00C, value ^ 32'h1234_5678);
       for (int c = 0; c < 6; c++) begin

@@ -12,7 +12,7 @@ python3 "$root/tests/xform/make_vectors.py" "$work/vectors"
 
 # build RTL_FOLDER NAME
 build() {
-    sources="$1/fde_xform.v $1/fde_xform_index.v $1/fde_kernel.v $1/fde_kernel_constant.v $1/fde_twiddle.v
+    sources="$(ls $1/fde_xform*.v) $1/fde_kernel.v $1/fde_kernel_constant.v $1/fde_twiddle.v
         $(ls $1/fde_mmse*.v $1/fde_slicer*.v)"
     if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module xform_tb \
         -GLANES="$lanes" -I"$1" -Mdir "$work/obj_$2" -o xform_tb \

@@ -50,6 +50,7 @@ module xform_tb;
         .step_zero_limit (step_zero_limit),
         .step_last_op    (step_last_op),
         .step_window     (step_window),
+        .frame_floor     (4'd0),
         .step_chan       (step_chan),
         .step_qam        (step_qam),
         .step_mmse_c     (step_mmse_c),
@@ -58,12 +59,12 @@ module xform_tb;
         .wk_ce           (wk_ce),
         .wk_we           (wk_we),
         .wk_addr         (wk_addr),
-        .wk_wdata        (wk_wdata),
+        .wk_data         (wk_wdata),
         .wk_rdata        (wk_rdata),
         .pn_ce           (pn_ce),
         .pn_we           (pn_we),
         .pn_addr         (pn_addr),
-        .pn_wdata        (pn_wdata)
+        .pn_data         (pn_wdata)
     );
 
     // stores: six working macros and three PN macros, one cycle of read latency
