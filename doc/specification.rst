@@ -462,12 +462,14 @@ Clock gates
 
 The core's units are clocked through four ``fde_clkgate`` instances, each around the kit's
 latch-based ICG: the front end, the transform engine (with its kernel, equalizer and slicer
-lanes), the padding rebuild and the output. The sequencer drives their enables. The sequencer,
-the register file and the store wrapper run on ``clk`` itself, and the fabric domain has no
-gate. Each enable is ORed with the core reset, so a gate is open while the core is in reset and
-the gated flops take their synchronous reset. Without that, a gate that powers up closed would
-leave its unit unknown. The test enable of every gate is ``scan_en``, so every gate is open
-while the chains shift.
+lanes), the padding rebuild and the output. The sequencer drives their enables. From release
+2.0 eleven more gates sit inside them (Power): one in each store wrapper ``fde_sram`` on the
+macro's chip enable, and one in each equalizer lane of the transform engine, behind the
+engine's gate. The sequencer, the register file and the store request merge run on ``clk``
+itself, and the fabric domain has no gate. Each enable is ORed with the core reset, so a gate
+is open while the core is in reset and the gated flops take their synchronous reset. Without
+that, a gate that powers up closed would leave its unit unknown. The test enable of every gate
+is ``scan_en``, so every gate is open while the chains shift.
 
 The requests of the transform engine, the padding rebuild and the output rise with the unit's
 start and stay high for 31 cycles past its done, so that the unit's last store requests, pulses
@@ -859,8 +861,8 @@ Verification
 The top-level testbench (``tb/``) drives the cases of ``tests/cases`` and checks the ports
 against the model's symbols and the rules of :doc:`interface`. A few faults change nothing at
 the ports, such as a clock gate that stays open or a setting that is loaded a cycle later than
-planned but still before it is used. From release 1.1 the RTL holds assertions for these
-(``eco/02_assertions.patch``), which every RTL simulation evaluates and synthesis ignores:
+planned but still before it is used. The RTL holds assertions for these, which every RTL
+simulation evaluates and synthesis ignores:
 
 =========  =================================  =================================================
 module     assertions                         rule
@@ -872,15 +874,25 @@ fde_seq    ``*_request_end``,                 each of the three requests is low 
                                               with a start
 fde_xform  ``kernel_settings_check``          the kernel has the launched pass's radix,
                                               direction and shift from the cycle after the launch
+fde_xform  ``mmse_gate_schedule``             the equalizer's request is high only in an
+                                              equalize or estimate pass
+fde_xform  ``mmse_gate_occupancy``            the request is high whenever the equalizer holds
+                                              an operand or a result in flight
+fde_xform  ``mmse_gate_rest``                 while the request is low, the equalizer's output
+                                              valid is low
+fde_sram   ``macro_gate_rest``                with ``scan_en`` low, a macro's read word changes
+                                              only at an edge with its chip enable high
 fde_xform  (unnamed)                          one request per macro a cycle, and the slicer's
                                               and equalizer's strobes on time
 =========  =================================  =================================================
 
 ``tests/bench/plant.sh`` builds the bench on copies of the RTL that each hold one planted fault
-and checks that the run named for it fails with the message that belongs to it. The plants
-``gate``, ``tail`` and ``settings`` are the three faults below, and ``floor_upper`` and
-``floor_lower`` move a bound of the tap floor by one; these five take the 1.1 RTL
-(``PLANT_RTL=build/eco1/src/rtl``), and all eight plants were caught on it (record r16).
+and checks that the run named for it fails with the message that belongs to it. ``gate``,
+``tail`` and ``settings`` are the three faults below. ``floor_upper`` and ``floor_lower`` move a
+bound of the tap floor by one. ``mmse_gate_early`` stops the equalizer's clock one cycle early,
+before the edge that empties its valid pipeline, and ``mmse_gate_late`` starts it one cycle
+late, after the edge that takes the first operand. ``macro_gate_open`` runs every macro's clock
+in every cycle, as in release 1.1.
 
 The sign-off's mutant check simulates the design as it rebuilds it, without assertions, so
 these three of its mutants survive. None of them changes any output port in any cycle:

@@ -391,7 +391,9 @@ REGISTER_CTRL = 0x000
 REGISTER_STAT = 0x004
 REGISTER_ID = 0x008
 REGISTER_EPS = 0x00C
+REGISTER_REV = 0x014
 BLOCK_ID = 0x46444501
+BLOCK_REVISION = 0x00000200
 
 STAT_FRAME_LENGTH = 1 << 0
 STAT_CIR_LENGTH = 1 << 1
@@ -482,6 +484,8 @@ class Block:
             return BLOCK_ID
         if address == REGISTER_EPS:
             return self.eps
+        if address == REGISTER_REV:
+            return BLOCK_REVISION
         if 0x100 <= address < 0x160:
             channel = self.channels[(address - 0x100) >> 4]
             return {0x0: channel.qam, 0x4: channel.sigma2, 0x8: channel.status()}.get(

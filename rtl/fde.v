@@ -292,6 +292,8 @@ module fde #(
 
     fde_stores u_stores (
         .clk               (clk),
+        .rst_n             (core_rst_n),
+        .test_enable       (scan_en),
         .frontend_wk_ce    (frontend_wk_ce),
         .frontend_wk_we    (frontend_wk_we),
         .frontend_wk_addr  (frontend_wk_addr),
@@ -479,6 +481,7 @@ module fde #(
     ) u_xform (
         .clk             (xform_clk),
         .rst_n           (core_rst_n),
+        .test_enable     (scan_en),
         .step_start      (step_start),
         .step_op         (step_op),
         .step_home       (step_home),

@@ -36,6 +36,7 @@ module fde_regs (
 );
 
 localparam [31:0] ID_VALUE = 32'h4644_4501;
+localparam [31:0] REV_VALUE = 32'h0000_0200;
 localparam CHANNELS = 6;
 
 reg        ctrl_enable;
@@ -46,16 +47,18 @@ reg [31:0] eps;
 wire [32*CHANNELS-1:0] channel_rdata;
 
 // Decode
-// Words 0 to 3 are CTRL, STAT, ID and EPS. Channel c has CFG, SIG and CST at word
-// 0x40 + 4c, so the word address carries the channel in bits 5:2 and the register in 1:0.
+// Words 0 to 3 are CTRL, STAT, ID and EPS, and word 5 is REV. Channel c has CFG, SIG and CST
+// at word 0x40 + 4c, so the word address carries the channel in bits 5:2 and the register in
+// 1:0. ID keeps its 1.0 value, since drivers match it whole, and REV names the revision.
 wire       global_word = (acc_addr[9:2] == 8'h00);
+wire       rev_word = (acc_addr == 10'h005);
 wire       channel_area = (acc_addr[9:5] == 5'b00010) & (acc_addr[4:2] < 3'd6);
 wire       channel_word = channel_area & (acc_addr[1:0] != 2'b11);
 wire [1:0] offset = acc_addr[1:0];
 
 wire write = acc_valid & acc_write;
 
-assign acc_error = !global_word & !channel_word;
+assign acc_error = !global_word & !rev_word & !channel_word;
 
 // Global registers
 
@@ -179,6 +182,9 @@ always @(*) begin
             2'd2: global_rdata = ID_VALUE;
             default: global_rdata = eps;
         endcase
+    end
+    if (rev_word) begin
+        global_rdata = REV_VALUE;
     end
 end
 

@@ -1,6 +1,8 @@
 // The nine store macros and the registered OR of every unit's requests
 module fde_stores (
     input  wire         clk,
+    input  wire         rst_n,
+    input  wire         test_enable,
 
     // working store requests
     input  wire [5:0]   frontend_wk_ce,
@@ -58,87 +60,105 @@ module fde_stores (
 
     // Working store A
     fde_sram u_a0 (
-        .clk   (clk),
-        .ce    (macro_ce[0]),
-        .we    (macro_we[0]),
-        .addr  (macro_addr[10:0]),
-        .wdata (macro_wdata[35:0]),
-        .rdata (macro_rdata[35:0])
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .ce          (macro_ce[0]),
+        .we          (macro_we[0]),
+        .addr        (macro_addr[10:0]),
+        .wdata       (macro_wdata[35:0]),
+        .rdata       (macro_rdata[35:0])
     );
 
     fde_sram u_a1 (
-        .clk   (clk),
-        .ce    (macro_ce[1]),
-        .we    (macro_we[1]),
-        .addr  (macro_addr[21:11]),
-        .wdata (macro_wdata[71:36]),
-        .rdata (macro_rdata[71:36])
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .ce          (macro_ce[1]),
+        .we          (macro_we[1]),
+        .addr        (macro_addr[21:11]),
+        .wdata       (macro_wdata[71:36]),
+        .rdata       (macro_rdata[71:36])
     );
 
     // Working store B
     fde_sram u_b0 (
-        .clk   (clk),
-        .ce    (macro_ce[2]),
-        .we    (macro_we[2]),
-        .addr  (macro_addr[32:22]),
-        .wdata (macro_wdata[107:72]),
-        .rdata (macro_rdata[107:72])
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .ce          (macro_ce[2]),
+        .we          (macro_we[2]),
+        .addr        (macro_addr[32:22]),
+        .wdata       (macro_wdata[107:72]),
+        .rdata       (macro_rdata[107:72])
     );
 
     fde_sram u_b1 (
-        .clk   (clk),
-        .ce    (macro_ce[3]),
-        .we    (macro_we[3]),
-        .addr  (macro_addr[43:33]),
-        .wdata (macro_wdata[143:108]),
-        .rdata (macro_rdata[143:108])
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .ce          (macro_ce[3]),
+        .we          (macro_we[3]),
+        .addr        (macro_addr[43:33]),
+        .wdata       (macro_wdata[143:108]),
+        .rdata       (macro_rdata[143:108])
     );
 
     // Working store C
     fde_sram u_c0 (
-        .clk   (clk),
-        .ce    (macro_ce[4]),
-        .we    (macro_we[4]),
-        .addr  (macro_addr[54:44]),
-        .wdata (macro_wdata[179:144]),
-        .rdata (macro_rdata[179:144])
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .ce          (macro_ce[4]),
+        .we          (macro_we[4]),
+        .addr        (macro_addr[54:44]),
+        .wdata       (macro_wdata[179:144]),
+        .rdata       (macro_rdata[179:144])
     );
 
     fde_sram u_c1 (
-        .clk   (clk),
-        .ce    (macro_ce[5]),
-        .we    (macro_we[5]),
-        .addr  (macro_addr[65:55]),
-        .wdata (macro_wdata[215:180]),
-        .rdata (macro_rdata[215:180])
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .ce          (macro_ce[5]),
+        .we          (macro_we[5]),
+        .addr        (macro_addr[65:55]),
+        .wdata       (macro_wdata[215:180]),
+        .rdata       (macro_rdata[215:180])
     );
 
     // PN store
     fde_sram u_p0 (
-        .clk   (clk),
-        .ce    (macro_ce[6]),
-        .we    (macro_we[6]),
-        .addr  (macro_addr[76:66]),
-        .wdata (macro_wdata[251:216]),
-        .rdata (macro_rdata[251:216])
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .ce          (macro_ce[6]),
+        .we          (macro_we[6]),
+        .addr        (macro_addr[76:66]),
+        .wdata       (macro_wdata[251:216]),
+        .rdata       (macro_rdata[251:216])
     );
 
     fde_sram u_p1 (
-        .clk   (clk),
-        .ce    (macro_ce[7]),
-        .we    (macro_we[7]),
-        .addr  (macro_addr[87:77]),
-        .wdata (macro_wdata[287:252]),
-        .rdata (macro_rdata[287:252])
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .ce          (macro_ce[7]),
+        .we          (macro_we[7]),
+        .addr        (macro_addr[87:77]),
+        .wdata       (macro_wdata[287:252]),
+        .rdata       (macro_rdata[287:252])
     );
 
     fde_sram u_p2 (
-        .clk   (clk),
-        .ce    (macro_ce[8]),
-        .we    (macro_we[8]),
-        .addr  (macro_addr[98:88]),
-        .wdata (macro_wdata[323:288]),
-        .rdata (macro_rdata[323:288])
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .ce          (macro_ce[8]),
+        .we          (macro_we[8]),
+        .addr        (macro_addr[98:88]),
+        .wdata       (macro_wdata[323:288]),
+        .rdata       (macro_rdata[323:288])
     );
 
 endmodule

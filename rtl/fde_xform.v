@@ -10,6 +10,7 @@ module fde_xform #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_enable,
     input  wire         step_start,
     input  wire [1:0]   step_op,
     input  wire [1:0]   step_home,
@@ -567,20 +568,41 @@ module fde_xform #(
                 reg  [35:0] mmse_b;
                 reg  [3:0]  equalize_route;
                 reg  [31:0] mmse_c_lane;
+                wire        mmse_next = equalize_active ? equalize_valid : (estimate_active & kernel_valid);
                 wire        mmse_out_valid;
                 wire [17:0] mmse_re;
                 wire [17:0] mmse_im;
                 reg  [MMSE_WAIT-1:0] mmse_wait;
+                reg         mmse_due;
 
                 always @(posedge clk) begin
                     if (!rst_n) begin
                         mmse_valid <= 1'b0;
                         mmse_wait <= {MMSE_WAIT{1'b0}};
                     end else begin
-                        mmse_valid <= equalize_active ? equalize_valid : (estimate_active & kernel_valid);
+                        mmse_valid <= mmse_next;
                         mmse_wait <= {mmse_wait[MMSE_WAIT-2:0], mmse_valid};
                     end
                     equalize_route <= {4{equalize_active}};
+                end
+
+                // equalizer clock
+                // The equalizer works only in the equalize passes and the estimate pass, about
+                // 6% of a slot, so its clock runs from the edge that takes an operand until
+                // the edge after its last result, which empties its valid pipeline. The
+                // operand register and the copy of c run on the same clock, since they load
+                // only on those edges.
+                wire mmse_request = mmse_next | mmse_valid | (|mmse_wait) | mmse_due;
+                wire mmse_clk;
+
+                fde_clkgate u_mmse_clkgate (
+                    .clk         (clk),
+                    .enable      (mmse_request | ~rst_n),
+                    .test_enable (test_enable),
+                    .gated_clk   (mmse_clk)
+                );
+
+                always @(posedge mmse_clk) begin
                     mmse_b[8:0] <= equalize_route[0] ? point_data[8:0] : kernel_data[8:0];
                     mmse_b[17:9] <= equalize_route[1] ? point_data[17:9] : kernel_data[17:9];
                     mmse_b[26:18] <= equalize_route[2] ? point_data[26:18] : kernel_data[26:18];
@@ -588,8 +610,18 @@ module fde_xform #(
                     mmse_c_lane <= mmse_c;
                 end
 
+                // The clock runs only in an equalize or estimate pass, and whenever the
+                // equalizer holds an operand or a result in flight. While it is stopped, the
+                // equalizer's output valid is low.
+                mmse_gate_schedule: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+                    test_enable !== 1'b0 || !mmse_request || equalize_active || estimate_active);
+                mmse_gate_occupancy: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+                    test_enable !== 1'b0 || !(mmse_valid || (|mmse_wait) || mmse_due) || mmse_request);
+                mmse_gate_rest: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+                    test_enable !== 1'b0 || mmse_request || !mmse_out_valid);
+
                 fde_mmse u_mmse (
-                    .clk       (clk),
+                    .clk       (mmse_clk),
                     .rst_n     (rst_n),
                     .in_valid  (mmse_valid),
                     .a_re      (spectrum_data[17:0]),
@@ -604,8 +636,6 @@ module fde_xform #(
 
                 // The write strobes count on the slicer and equalizer latencies of fde_defs.vh,
                 // so we check them here.
-                reg mmse_due;
-
                 always @(posedge clk) begin
                     if (!rst_n) begin
                         mmse_due <= 1'b0;

@@ -29,6 +29,11 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 mode = "func"
 workload = "test=workload"
 
+# Power on the six-channel workload at 882 ps. Release 1.1 took 99.35 mW (record r16).
+[[goal]]
+figure = "power_mw"
+max = 84.0
+
 # Drivers and loads of the ports, from the floorplan's neighbours
 [[timing.port]]
 name = ["fr_ready"]

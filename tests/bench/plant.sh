@@ -1,7 +1,8 @@
 #!/bin/bash
 # Builds the testbench on copies of the RTL, each with one planted fault, and checks that the
 # run named for it fails with the message that belongs to it:
-# plant.sh [latency|gap|request|gate|tail|settings|floor_upper|floor_lower ...]
+# plant.sh [latency|gap|request|gate|tail|settings|floor_upper|floor_lower|mmse_gate_early|
+#           mmse_gate_late|macro_gate_open ...]
 # With no names it runs them all. PLANT_RTL names the RTL folder (rtl by default).
 set -u
 cd "$(dirname "$0")/../.."
@@ -10,7 +11,8 @@ build=build/plant
 source_rtl=${PLANT_RTL:-rtl}
 plants=("$@")
 if [ ${#plants[@]} -eq 0 ]; then
-  plants=(latency gap request gate tail settings floor_upper floor_lower)
+  plants=(latency gap request gate tail settings floor_upper floor_lower mmse_gate_early mmse_gate_late
+    macro_gate_open)
 fi
 
 failed=0
@@ -72,6 +74,28 @@ for name in "${plants[@]}"; do
         "$rtl/fde_xform_floor.v" || exit 1
       test=floor
       expect='^ERROR .*frame 3'
+      ;;
+    mmse_gate_early)
+      # the equalizer's clock stops one cycle early, before the edge that empties its valid
+      # pipeline
+      perl -0pi -e 's/(wire mmse_request = mmse_next \| mmse_valid \| \(\|mmse_wait\)) \| mmse_due;/$1;/ or die "mmse_request\n"' \
+        "$rtl/fde_xform.v" || exit 1
+      test=workload
+      expect='Assertion failed in .*mmse_gate_occupancy'
+      ;;
+    mmse_gate_late)
+      # the equalizer's clock starts one cycle late, after the edge that takes the first operand
+      perl -0pi -e 's/wire mmse_request = mmse_next \| /wire mmse_request = / or die "mmse_request\n"' \
+        "$rtl/fde_xform.v" || exit 1
+      test=workload
+      expect='^ERROR '
+      ;;
+    macro_gate_open)
+      # a macro's clock runs in every cycle, as in release 1.1
+      perl -0pi -e 's/\.enable      \(ce \| ~rst_n\)/.enable      (1\x27b1)/ or die "macro enable\n"' \
+        "$rtl/fde_sram.v" || exit 1
+      test=workload
+      expect='Assertion failed in .*macro_gate_rest'
       ;;
     *)
       echo "unknown plant $name"

@@ -9,6 +9,7 @@ module regs_tb;
   // Wait states before the ERROR of a transfer that finds the core in reset
   localparam int CORE_DOWN_WAITS = 6;
   localparam logic [31:0] ID_VALUE = 32'h4644_4501;
+  localparam logic [31:0] REV_VALUE = 32'h0000_0200;
 
   // Clocks
   // clk_ps sets the core clock's mean period; a slow core clock is a second corner for the
@@ -235,7 +236,7 @@ module regs_tb;
   endfunction
 
   function automatic bit mapped(logic [9:0] word);
-    if (word <= 10'h003)
+    if (word <= 10'h003 || word == 10'h005)
       return 1'b1;
     return word >= 10'h040 && word < 10'h058 && word[1:0] != 2'b11;
   endfunction
@@ -248,6 +249,7 @@ module regs_tb;
       10'h001: return {23'd0, busy, 3'd0, m_stat};
       10'h002: return ID_VALUE;
       10'h003: return m_eps;
+      10'h005: return REV_VALUE;
       default: ;
     endcase
     c = (word - 10'h040) / 4;
@@ -932,6 +934,8 @@ module regs_tb;
     // Read-only registers ignore writes
     write_reg(12'h008, 32'h0);
     read_reg(12'h008, ID_VALUE);
+    write_reg(12'h014, 32'hffff_ffff);
+    read_reg(12'h014, REV_VALUE);
     for (int c = 0; c < 6; c++) begin
       write_reg(cst_addr(c), 32'hffff_ffff);
       read_reg(cst_addr(c), {29'd0, ctx_last_pn[2*c +: 2], ctx_pad_valid[c]});

@@ -13,7 +13,7 @@ python3 "$root/tests/xform/make_vectors.py" "$work/vectors"
 # build RTL_FOLDER NAME
 build() {
     sources="$(ls $1/fde_xform*.v) $1/fde_kernel.v $1/fde_kernel_constant.v $1/fde_twiddle.v
-        $(ls $1/fde_mmse*.v $1/fde_slicer*.v)"
+        $(ls $1/fde_mmse*.v $1/fde_slicer*.v) $1/fde_clkgate.v $root/tb/models/ICGx1_ASAP7_75t_L.v"
     if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module xform_tb \
         -GLANES="$lanes" -I"$1" -Mdir "$work/obj_$2" -o xform_tb \
         "$root/tests/xform/xform_tb.sv" $sources > "$work/build_$2.log" 2>&1; then

@@ -42,6 +42,7 @@ module xform_tb;
     ) dut (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_enable     (1'b0),
         .step_start      (step_start),
         .step_op         (step_op),
         .step_home       (step_home),
