@@ -170,6 +170,7 @@ signoff: gds views
 	$(MAKE) checks fanout fpcheck
 	scripts/own_check.sh slvt scripts/slvt_share.sh $(FINAL_DEF)
 	scripts/own_check.sh scan tests/scan/run.sh $(FLOW_DIR)/eco/$(DESIGN)_final.v
+	$(MAKE) handoff
 	grep -q '"verdict": "PASS"' build/signoff/$(DESIGN)/report.json
 
 # The kit's DRC deck over the whole final layout, in windows side by side. It took 93 minutes on

@@ -32,6 +32,75 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 read_sdc constraints/fde_func.sdc
 global_placement -timing_driven -density $place_density
 
+# clock gates
+# A macro's gate goes beside the macro's clock pin, so that the gated net is a few microns
+# long. A pin near the macro's end gets its gate in the row band past that end, since a gate
+# in the pin channel beside the pins overflowed the channel there by two tracks. A gate behind
+# another gate goes to the mean place of its sinks, where the tree below it will start. The
+# unit gates on the root tree stay where the placer put them, since moving them to their
+# sinks' mean left one track of overflow in the north band. Legalization follows with the
+# repair below.
+set block [ord::get_db_block]
+set gate_report {}
+foreach inst [$block getInsts] {
+    set gated [$inst findITerm GCLK]
+    if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+        continue
+    }
+    set sinks [[$gated getNet] getITerms]
+    set root_driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    set nested [expr {$root_driver ne "NULL" && [string match ICG* [[[$root_driver getInst] getMaster] getName]]}]
+    set macro_pin ""
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        if {[$sink isOutputSignal]} {
+            continue
+        }
+        if {[[[$sink getInst] getMaster] isBlock]} {
+            set macro_pin $sink
+        }
+        set box [[$sink getInst] getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr count
+    }
+    if {$count == 0} {
+        continue
+    }
+    set width [[$inst getMaster] getWidth]
+    if {$macro_pin ne ""} {
+        set macro [[$macro_pin getInst] getBBox]
+        set pin [$macro_pin getBBox]
+        set micron [$block getDbUnitsPerMicron]
+        set height [[$inst getMaster] getHeight]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
+        if {[$macro yMax] - $y < 10 * $micron} {
+            set y [expr {[$macro yMax] + $micron}]
+        } elseif {$y - [$macro yMin] < 10 * $micron} {
+            set y [expr {[$macro yMin] - $micron - $height}]
+        } elseif {[$pin xMin] - [$macro xMin] < [$macro xMax] - [$pin xMax]} {
+            set x [expr {[$macro xMin] - $width - 2 * $micron}]
+        } else {
+            set x [expr {[$macro xMax] + 2 * $micron}]
+        }
+        set target "beside [[$macro_pin getInst] getName]"
+    } elseif {!$nested} {
+        continue
+    } else {
+        set x [expr {$sum_x / $count - $width / 2}]
+        set y [expr {$sum_y / $count}]
+        set target "at the mean of $count sinks"
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend gate_report [format "%-40s %s (%.1f, %.1f um)" [$inst getName] $target \
+        [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+}
+puts "clock gates placed:\n[join $gate_report \n]"
+
 # repair
 # Repair leaves the nets of a port under case analysis alone, so scan_en is freed while the
 # electrical repair builds its buffer tree, and held low again for timing.

@@ -38,8 +38,9 @@ fakeram7_2048x39 u_macro (
 assign {unused_bits, rdata} = read_word;
 
 // With scan_en low and the core out of reset, the read word changes only at an edge that
-// accesses the macro, so the macro's clock has stopped in every other cycle.
+// accesses the macro, so the macro's clock has stopped in every other cycle. Every term is
+// taken before the edge that is checked, since the ICG's latch takes them then.
 macro_gate_rest: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    test_enable !== 1'b0 || $past(ce) !== 1'b0 || $past(rst_n) !== 1'b1 || $past(read_word) === read_word);
+    $past(test_enable) !== 1'b0 || $past(ce) !== 1'b0 || $past(rst_n) !== 1'b1 || $past(read_word) === read_word);
 
 endmodule

@@ -589,9 +589,10 @@ module fde_xform #(
                 // equalizer clock
                 // The equalizer works only in the equalize passes and the estimate pass, about
                 // 6% of a slot, so its clock runs from the edge that takes an operand until
-                // the edge after its last result, which empties its valid pipeline. The
-                // operand register and the copy of c run on the same clock, since they load
-                // only on those edges.
+                // the edge after its last result. That last edge serves only the equalizer's
+                // valid pipeline, which the assertions read, so that it is empty while the
+                // clock is stopped. The operand register and the copy of c run on the same
+                // clock, since they load only on those edges.
                 wire mmse_request = mmse_next | mmse_valid | (|mmse_wait) | mmse_due;
                 wire mmse_clk;
 

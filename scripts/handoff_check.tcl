@@ -200,6 +200,49 @@ foreach name [dict keys $lef_pins] {
 }
 verdict lef $problems
 
+# Pins against release 1.1's
+# The receiver's top was laid out against 1.1's abstract, so every pin keeps its name,
+# direction, layer and shape. tests/cases/lef_pins/pins_1_1.txt was written by this script
+# from 1.1's LEF, with PIN_LIST_OUT naming the file.
+set pin_lines {}
+foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            lappend pin_lines [format "pin %s %s %s %.3f %.3f %.3f %.3f" [$mterm getName] [$mterm getIoType] \
+                [[$box getTechLayer] getName] {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+                    expr {double($value) / $lef_units} }]]
+        }
+    }
+}
+set pin_lines [lsort $pin_lines]
+if {[info exists ::env(PIN_LIST_OUT)]} {
+    set out [open $::env(PIN_LIST_OUT) w]
+    puts $out "# LEF pins of the fde abstract, written by scripts/handoff_check.tcl (PIN_LIST_OUT)"
+    puts $out [join $pin_lines \n]
+    close $out
+}
+set problems {}
+set reference_file tests/cases/lef_pins/pins_1_1.txt
+if {![file exists $reference_file]} {
+    lappend problems "$reference_file is missing"
+} else {
+    set reference [lsearch -all -inline -not -glob [split [string trim [read [open $reference_file]]] \n] "#*"]
+    foreach line $reference {
+        if {[lsearch -exact $pin_lines $line] < 0} {
+            lappend problems "1.1's $line is not in the LEF"
+        }
+    }
+    foreach line $pin_lines {
+        if {[lsearch -exact $reference $line] < 0} {
+            lappend problems "$line is not in 1.1's LEF"
+        }
+    }
+    if {[llength $reference] < 100} {
+        lappend problems "$reference_file holds only [llength $reference] pins"
+    }
+}
+verdict pins_1_1 $problems
+
 # GDS, against a table of the DEF's die and pins
 set pin_table [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] handoff_pins.[pid]]
 set table [open $pin_table w]

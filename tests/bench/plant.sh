@@ -2,7 +2,7 @@
 # Builds the testbench on copies of the RTL, each with one planted fault, and checks that the
 # run named for it fails with the message that belongs to it:
 # plant.sh [latency|gap|request|gate|tail|settings|floor_upper|floor_lower|mmse_gate_early|
-#           mmse_gate_late|macro_gate_open ...]
+#           mmse_gate_result|mmse_gate_late|macro_gate_open|macro_gate_write ...]
 # With no names it runs them all. PLANT_RTL names the RTL folder (rtl by default).
 set -u
 cd "$(dirname "$0")/../.."
@@ -11,8 +11,8 @@ build=build/plant
 source_rtl=${PLANT_RTL:-rtl}
 plants=("$@")
 if [ ${#plants[@]} -eq 0 ]; then
-  plants=(latency gap request gate tail settings floor_upper floor_lower mmse_gate_early mmse_gate_late
-    macro_gate_open)
+  plants=(latency gap request gate tail settings floor_upper floor_lower mmse_gate_early mmse_gate_result
+    mmse_gate_late macro_gate_open macro_gate_write)
 fi
 
 failed=0
@@ -83,6 +83,14 @@ for name in "${plants[@]}"; do
       test=workload
       expect='Assertion failed in .*mmse_gate_occupancy'
       ;;
+    mmse_gate_result)
+      # the equalizer's clock stops two cycles early, before the edge that loads its last
+      # result; the equalizer's assertions are taken out, so that the ports must show it
+      perl -0pi -e 's/\(\|mmse_wait\) \| mmse_due;/(|mmse_wait[MMSE_WAIT-2:0]);/ or die "mmse_request\n"; s/\n\s*mmse_gate_\w+: assert property \(.*?\n.*?\);//g; s/assert \(mmse_out_valid == mmse_due\);//' \
+        "$rtl/fde_xform.v" || exit 1
+      test=workload
+      expect='^ERROR '
+      ;;
     mmse_gate_late)
       # the equalizer's clock starts one cycle late, after the edge that takes the first operand
       perl -0pi -e 's/wire mmse_request = mmse_next \| /wire mmse_request = / or die "mmse_request\n"' \
@@ -96,6 +104,13 @@ for name in "${plants[@]}"; do
         "$rtl/fde_sram.v" || exit 1
       test=workload
       expect='Assertion failed in .*macro_gate_rest'
+      ;;
+    macro_gate_write)
+      # a macro's clock stops in the cycles that write it
+      perl -0pi -e 's/\.enable      \(ce \| ~rst_n\)/.enable      (ce \& ~we | ~rst_n)/ or die "macro enable\n"' \
+        "$rtl/fde_sram.v" || exit 1
+      test=workload
+      expect='^ERROR '
       ;;
     *)
       echo "unknown plant $name"

@@ -15,35 +15,44 @@ STORE_A, STORE_B, STORE_C = 0, 1, 2
 OP_FFT, OP_IFFT, OP_EQUALIZE = 0, 1, 2
 LAST_NONE, LAST_SLICE, LAST_ESTIMATE, LAST_WINDOW = 0, 1, 2, 3
 
-# name, op, home, partner, shifts, zero limit, last op, window, channel, qam, c, scale
+# name, op, home, partner, shifts, zero limit, last op, window, channel, qam, c, scale, floor
 CASES = [
-    ("fft_y", OP_FFT, STORE_A, STORE_B, (1, 1, 1, 1, 1, 1), POINTS, LAST_NONE, 0, 0, 0, 0, 13),
-    ("fft_h", OP_FFT, STORE_C, STORE_B, (0, 0, 0, 0, 0, 0), 595, LAST_NONE, 0, 0, 0, 0, 11),
+    ("fft_y", OP_FFT, STORE_A, STORE_B, (1, 1, 1, 1, 1, 1), POINTS, LAST_NONE, 0, 0, 0, 0, 13, 0),
+    ("fft_h", OP_FFT, STORE_C, STORE_B, (0, 0, 0, 0, 0, 0), 595, LAST_NONE, 0, 0, 0, 0, 11, 0),
     ("equalize", OP_EQUALIZE, STORE_C, STORE_B, (0, 0, 0, 0, 0, 0), POINTS, LAST_NONE, 0, 0, 0,
-     52000, 16),
+     52000, 16, 0),
     ("ifft_slice16", OP_IFFT, STORE_B, STORE_C, (1, 1, 1, 1, 1, 1), POINTS, LAST_SLICE, 0, 1, 1,
-     0, 15),
+     0, 15, 0),
     ("ifft_slice32", OP_IFFT, STORE_B, STORE_C, (1, 1, 1, 1, 1, 1), POINTS, LAST_SLICE, 0, 3, 2,
-     0, 15),
+     0, 15, 0),
     ("fft_estimate", OP_FFT, STORE_B, STORE_C, (1, 1, 1, 1, 1, 1), POINTS, LAST_ESTIMATE, 0, 0, 0,
-     300, 14),
+     300, 14, 0),
     ("ifft_window", OP_IFFT, STORE_B, STORE_C, (2, 2, 2, 2, 2, 2), POINTS, LAST_WINDOW, 945, 4, 0,
-     0, 17),
-    ("fft_plain0", OP_FFT, STORE_B, STORE_C, (0, 0, 0, 0, 0, 0), POINTS, LAST_NONE, 0, 0, 0, 0, 7),
+     0, 17, 0),
+    ("fft_plain0", OP_FFT, STORE_B, STORE_C, (0, 0, 0, 0, 0, 0), POINTS, LAST_NONE, 0, 0, 0, 0, 7,
+     0),
     ("ifft_full", OP_IFFT, STORE_C, STORE_A, (1, 1, 1, 1, 1, 1), POINTS, LAST_NONE, 0, 0, 0, 0,
-     17),
+     17, 0),
     ("ifft_mixed", OP_IFFT, STORE_A, STORE_C, (0, 3, 1, 2, 0, 1), 420, LAST_WINDOW, 420, 2, 0, 0,
-     12),
+     12, 0),
+    ("ifft_window_floor", OP_IFFT, STORE_B, STORE_C, (2, 2, 2, 2, 2, 2), POINTS, LAST_WINDOW, 945, 5,
+     0, 0, 10, 7),
 ]
 
 # Full-scale points with shifts of 0 to 2 drive every pass of both lanes past both bounds of the
 # kernel output, so this case is kept in tests/cases and checked with +saturation.
 SATURATION_CASES = [
     ("kernel_saturation", OP_FFT, STORE_A, STORE_B, (0, 0, 1, 0, 1, 2), POINTS, LAST_NONE, 0, 0, 0,
-     0, 18),
+     0, 18, 0),
 ]
 SATURATION_FOLDER = "kernel_saturation"
 BOUNDS = (131071, -131072)
+
+# A case with a floor takes the spectrum of chosen taps instead of random points. Within the
+# window, half of the parts sit on the four values around the floor bounds and three tenths
+# inside the floor. Scale sets the random taps past the window.
+FLOOR_EDGE_SHARE = 0.5
+FLOOR_INSIDE_SHARE = 0.3
 
 
 def random_points(rng, bits):
@@ -65,13 +74,73 @@ def write_image(path, values, note):
             out.write("%09x\n" % int(value))
 
 
+def floor_edges(floor):
+    bound = 1 << floor
+    return (-bound - 1, -bound, bound - 1, bound)
+
+
+def floor_spectrum(rng, floor, window, shifts, scale):
+    """Spectrum whose IFFT gives taps on both sides of both floor bounds, give or take rounding."""
+    bound = 1 << floor
+    taps = []
+    for _ in range(2):
+        draw = rng.random(window)
+        edge = rng.choice(floor_edges(floor), window)
+        inside = rng.integers(-bound, bound, window)
+        outside = rng.integers(bound + 1, 4 * bound, window) * rng.choice((-1, 1), window)
+        part = np.where(draw < FLOOR_EDGE_SHARE, edge,
+                        np.where(draw < FLOOR_EDGE_SHARE + FLOOR_INSIDE_SHARE, inside, outside))
+        beyond = random_points(rng, scale)[0][window:]
+        taps.append(np.concatenate([part, beyond]))
+    spectrum = np.fft.fft(taps[0] + 1j * taps[1]) * 2.0 ** sum(shifts) / POINTS
+    re = np.round(spectrum.real).astype(np.int64)
+    im = np.round(spectrum.imag).astype(np.int64)
+    if max(np.abs(re).max(), np.abs(im).max()) >= 1 << 17:
+        sys.exit("floor spectrum is over 18 bits")
+    return re, im
+
+
+def check_floor(name, re, im, window, floor):
+    """The window pass input must decide taps on each floor bound, in both parts and lanes."""
+    _, writes = model.pass_points(5)
+    lane = np.zeros(POINTS, dtype=np.int64)
+    lane[writes[1::2].reshape(-1)] = 1
+    lane = lane[:window]
+    re = re[:window]
+    im = im[:window]
+    bound = 1 << floor
+    lines = []
+    for value in floor_edges(floor):
+        counts = []
+        for part_name, part, other in (("re", re, im), ("im", im, re)):
+            deciding = (part == value) & (other >= -bound) & (other < bound)
+            for lane_index in (0, 1):
+                count = int(np.sum(deciding & (lane == lane_index)))
+                if count == 0:
+                    sys.exit("%s: no tap at %+d in %s on lane %d with the other part inside" % (
+                        name, value, part_name, lane_index))
+                counts.append(count)
+        lines.append("%s: %d taps at %+d in re and %d in im with the other part inside" % (
+            name, counts[0] + counts[1], value, counts[2] + counts[3]))
+    inside = [(part >= -bound) & (part < bound) for part in (re, im)]
+    mixed = [int(np.sum(inside[0] & ~inside[1])), int(np.sum(~inside[0] & inside[1]))]
+    if min(mixed) == 0:
+        sys.exit("%s: no tap with one part inside the floor and the other outside" % name)
+    lines.append("%s: %d taps with re inside and im outside, %d the other way round, %d cleared" % (
+        name, mixed[0], mixed[1], int(np.sum(inside[0] & inside[1]))))
+    return lines
+
+
 def step_images(case, rng):
     """Initial stores, the PN store before and after, and the store written by every pass."""
-    name, op, home, partner, shifts, zero_limit, last_op, window, chan, qam, c, scale = case
+    name, op, home, partner, shifts, zero_limit, last_op, window, chan, qam, c, scale, floor = case
     stores = [words(*random_points(rng, 18)) for _ in range(3)]
     pn = rng.integers(0, 1 << 36, (3, WORDS), dtype=np.int64)
     pn_initial = pn.copy()
-    data = random_points(rng, scale)
+    if floor:
+        data = floor_spectrum(rng, floor, window, shifts, scale)
+    else:
+        data = random_points(rng, scale)
     stores[home] = words(*data)
     passes = []
 
@@ -99,10 +168,14 @@ def step_images(case, rng):
             elif last_op == LAST_ESTIMATE:
                 re, im = model.mmse(*y, re, im, c)
             elif last_op == LAST_WINDOW:
+                if floor:
+                    for line in check_floor(name, re, im, window, floor):
+                        print(line)
                 re = re.copy()
                 im = im.copy()
                 re[window:] = 0
                 im[window:] = 0
+                re, im = model.tap_floor(re, im, floor)
                 for n in range(window):
                     macro = (chan + n % 2) % 3
                     address = (chan // 3) * 1024 + (n % 2) * 512 + n // 2
@@ -145,7 +218,7 @@ def write_cases(folder, cases, seed, note, saturating=False):
     with open(os.path.join(folder, "cases.txt"), "w") as listing:
         listing.write("# %s\n" % note)
         for case in cases:
-            name, op, home, partner, shifts, zero_limit, last_op, window, chan, qam, c, _ = case
+            name, op, home, partner, shifts, zero_limit, last_op, window, chan, qam, c, _, floor = case
             stores, pn_initial, pn, passes = step_images(case, rng)
             if saturating:
                 for line in check_bounds(name, passes):
@@ -157,9 +230,12 @@ def write_cases(folder, cases, seed, note, saturating=False):
             write_image(os.path.join(folder, name + "_passes.hex"), expected, note)
             shift_field = sum(s << (2 * p) for p, s in enumerate(shifts))
             targets = "".join(str(target) for target, _ in passes)
-            listing.write("%s %d %d %d %d %d %d %d %d %d %d %d %s\n" % (
+            line = "%s %d %d %d %d %d %d %d %d %d %d %d %s" % (
                 name, op, home, partner, shift_field, zero_limit, last_op, window, chan, qam, c,
-                len(passes), targets))
+                len(passes), targets)
+            if floor:
+                line += " %d" % floor
+            listing.write(line + "\n")
     print("wrote %d cases to %s" % (len(cases), folder))
 
 

@@ -1,13 +1,14 @@
 #!/bin/bash
-# Builds the transform bench on copies of the RTL whose kernel clamps one bound a step short, and
-# checks that the saturation case fails on that bound: plant.sh [positive|negative ...]
+# Builds the transform bench on copies of the RTL with one bound of the kernel's clamp or of the
+# tap floor moved by a step, and checks that the case for that bound fails on it:
+# plant.sh [positive|negative|floor_upper|floor_lower ...]
 set -u
 cd "$(dirname "$0")/../.."
 
 build=build/xform/plant
 plants=("$@")
 if [ ${#plants[@]} -eq 0 ]; then
-  plants=(positive negative)
+  plants=(positive negative floor_upper floor_lower)
 fi
 
 failed=0
@@ -16,6 +17,8 @@ for name in "${plants[@]}"; do
   rm -rf "$build/$name"
   mkdir -p "$build/$name"
   cp -r rtl "$rtl"
+  vectors=tests/cases/kernel_saturation
+  arguments=+saturation
 
   case $name in
     positive)
@@ -30,14 +33,35 @@ for name in "${plants[@]}"; do
         "$rtl/fde_kernel.v" || exit 1
       expect='^  kernel_saturation pass [0-9] lane [01] (re|im): no output at -131072$'
       ;;
+    floor_upper)
+      # a part at +2^FLOOR counts as inside
+      perl -0pi -e 's/( +)assign below = active & on & ~\|\(re_change & upper\) & ~\|\(im_change & upper\);/$1wire [17:0] top = {1\x27b0, upper & ~{upper[15:0], 1\x27b0}};
+$1assign below = active & on & (~|(re_change & upper) | data[17:0] == top)
+$1    & (~|(im_change & upper) | data[35:18] == top);/ or die "below\n"' "$rtl/fde_xform_floor.v" || exit 1
+      vectors="$build/$name/vectors"
+      arguments=+case=ifft_window_floor
+      expect='^  ifft_window_floor tap [0-9]+ \((re 128, im -?[0-9]+|re -?[0-9]+, im 128)\): cleared, the model keeps it$'
+      ;;
+    floor_lower)
+      # a part at -2^FLOOR counts as outside
+      perl -0pi -e 's/( +)assign below = active & on & ~\|\(re_change & upper\) & ~\|\(im_change & upper\);/$1assign below = active & on & ~|(re_change & upper) & data[17:0] != {1\x27b1, upper}
+$1    & ~|(im_change & upper) & data[35:18] != {1\x27b1, upper};/ or die "below\n"' "$rtl/fde_xform_floor.v" || exit 1
+      vectors="$build/$name/vectors"
+      arguments=+case=ifft_window_floor
+      expect='^  ifft_window_floor tap [0-9]+ \((re -128, im -?[0-9]+|re -?[0-9]+, im -128)\): kept, the model clears it$'
+      ;;
     *)
       echo "unknown plant $name"
       exit 1
       ;;
   esac
 
-  sources="$rtl/fde_xform.v $rtl/fde_xform_index.v $rtl/fde_kernel.v $rtl/fde_kernel_constant.v $rtl/fde_twiddle.v
-    $(ls "$rtl"/fde_mmse*.v "$rtl"/fde_slicer*.v)"
+  if [ ! -d "$vectors" ]; then
+    python3 tests/xform/make_vectors.py "$vectors" > "$build/$name/vectors.log" || exit 1
+  fi
+
+  sources="$(ls "$rtl"/fde_xform*.v) $rtl/fde_kernel.v $rtl/fde_kernel_constant.v $rtl/fde_twiddle.v
+    $(ls "$rtl"/fde_mmse*.v "$rtl"/fde_slicer*.v) $rtl/fde_clkgate.v tb/models/ICGx1_ASAP7_75t_L.v"
   if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module xform_tb \
       -I"$rtl" -Mdir "$build/$name/obj" -o xform_tb tests/xform/xform_tb.sv $sources \
       > "$build/$name/verilate.log" 2>&1; then
@@ -47,8 +71,8 @@ for name in "${plants[@]}"; do
     continue
   fi
 
-  log="$build/$name/saturation.log"
-  timeout 60 "$build/$name/obj/xform_tb" +vectors=tests/cases/kernel_saturation +saturation > "$log" 2>&1
+  log="$build/$name/bench.log"
+  timeout 60 "$build/$name/obj/xform_tb" +vectors="$vectors" "$arguments" > "$log" 2>&1
   line=$(grep -m 1 -E -e "$expect" "$log")
   if [ -n "$line" ] && grep -q '^BENCH FAIL$' "$log" && grep -q ': got [0-9a-f]* want ' "$log"; then
     echo "$name caught: $line"

@@ -22,6 +22,7 @@ module xform_tb;
     reg  [11:0]  step_zero_limit = 12'd3780;
     reg  [1:0]   step_last_op = 2'd0;
     reg  [9:0]   step_window = 10'd0;
+    reg  [3:0]   frame_floor = 4'd0;
     reg  [2:0]   step_chan = 3'd0;
     reg  [1:0]   step_qam = 2'd0;
     reg  [31:0]  step_mmse_c = 32'd0;
@@ -51,7 +52,7 @@ module xform_tb;
         .step_zero_limit (step_zero_limit),
         .step_last_op    (step_last_op),
         .step_window     (step_window),
-        .frame_floor     (4'd0),
+        .frame_floor     (frame_floor),
         .step_chan       (step_chan),
         .step_qam        (step_qam),
         .step_mmse_c     (step_mmse_c),
@@ -246,6 +247,25 @@ module xform_tb;
         return mismatches;
     endfunction
 
+    // window pass taps cleared or kept against the model
+    function automatic void compare_floor(input string name, input int store, input int offset, input int window);
+        int shown = 0;
+        for (int n = 0; n < window; n++) begin
+            automatic logic [35:0] got = work[(2 * store + n % 2) * WORDS + n / 2];
+            automatic logic [35:0] want = passes_image[offset + n];
+            automatic logic signed [17:0] re = got[17:0] | want[17:0];
+            automatic logic signed [17:0] im = got[35:18] | want[35:18];
+            if (got !== want && got == 36'd0 && shown < 4) begin
+                $display("  %s tap %0d (re %0d, im %0d): cleared, the model keeps it", name, n, re, im);
+                shown++;
+            end
+            if (got !== want && want == 36'd0 && shown < 4) begin
+                $display("  %s tap %0d (re %0d, im %0d): kept, the model clears it", name, n, re, im);
+                shown++;
+            end
+        end
+    endfunction
+
     int worst_latency = 0;
     int radix_latency [0:5] = '{0, 0, 0, 0, 0, 0};
 
@@ -256,7 +276,7 @@ module xform_tb;
     task automatic run_case(input string folder, input string name, input int op, input int home,
                             input int partner, input int shift_field, input int zero_limit, input int last_op,
                             input int window, input int chan, input int qam, input longint mmse_c,
-                            input int passes, input string targets, input bit corrupt);
+                            input int floor, input int passes, input string targets, input bit corrupt);
         int case_errors = 0;
         longint launch_edge;
         longint period;
@@ -287,6 +307,7 @@ module xform_tb;
         step_chan = chan[2:0];
         step_qam = qam[1:0];
         step_mmse_c = mmse_c[31:0];
+        frame_floor = floor[3:0];
         step_start = 1'b1;
         @(posedge clk);
         launch_edge = cycle;
@@ -308,6 +329,12 @@ module xform_tb;
                 if (step_done && done_edge < 0) begin
                     done_edge = cycle;
                 end
+
+                // The floor is loaded when the window pass is launched, so a later change of
+                // frame_floor must not reach the taps of this step.
+                if (p == 5 && edge_count == 4) begin
+                    frame_floor <= ~floor[3:0];
+                end
             end
             @(negedge clk);
             if (write_count - writes_before != POINTS) begin
@@ -315,6 +342,9 @@ module xform_tb;
                 case_errors++;
             end
             case_errors += compare_store(name, p, targets[p] - "0", p * POINTS);
+            if (p == 5 && last_op == 3 && floor != 0) begin
+                compare_floor(name, targets[p] - "0", p * POINTS, window);
+            end
             if (!fused) begin
                 automatic int latency = first_write - first_read;
                 if (latency > worst_latency) begin
@@ -393,7 +423,7 @@ module xform_tb;
         string targets;
         string line;
         int file;
-        int op, home, partner, shift_field, zero_limit, last_op, window, chan, qam, passes;
+        int op, home, partner, shift_field, zero_limit, last_op, window, chan, qam, passes, floor;
         longint mmse_c;
         bit corrupt;
 
@@ -425,15 +455,19 @@ module xform_tb;
             if (line.len() == 0 || line[0] == "#" || line[0] == "\n") begin
                 continue;
             end
-            if ($sscanf(line, "%s %d %d %d %d %d %d %d %d %d %d %d %s", name, op, home, partner, shift_field,
-                        zero_limit, last_op, window, chan, qam, mmse_c, passes, targets) != 13) begin
+            // a floor, when the case has one, ends the line
+            floor = 0;
+            if ($sscanf(line, "%s %d %d %d %d %d %d %d %d %d %d %d %s %d", name, op, home, partner, shift_field,
+                        zero_limit, last_op, window, chan, qam, mmse_c, passes, targets, floor) != 14
+                && $sscanf(line, "%s %d %d %d %d %d %d %d %d %d %d %d %s", name, op, home, partner, shift_field,
+                           zero_limit, last_op, window, chan, qam, mmse_c, passes, targets) != 13) begin
                 $display("cannot read the case line: %s", line);
                 errors++;
                 continue;
             end
             if (only == "" || only == name) begin
                 run_case(folder, name, op, home, partner, shift_field, zero_limit, last_op, window, chan, qam,
-                         mmse_c, passes, targets, corrupt);
+                         mmse_c, floor, passes, targets, corrupt);
             end
         end
         $fclose(file);
