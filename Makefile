@@ -133,6 +133,7 @@ $(ECO_DONE): | $(ROUTE_DONE)
 	cat $(FLOW_DIR)/eco/eco.txt
 	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$(FLOW_DIR)/eco/$(DESIGN)_final.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) scripts/layout_image.tcl
+	python3 scripts/gates_image.py $(FINAL_DEF) $(FLOW_DIR)/eco/$(DESIGN)_gates.png
 	touch $@
 
 $(GDS_DONE): | $(ECO_DONE)

@@ -23,7 +23,8 @@ module fde_kernel #(
     output wire        out_ahead,
     output wire        out_next,
     output reg         out_valid,
-    output reg  [35:0] out_data
+    output reg  [35:0] out_data,
+    output reg  [3:0]  out_sign
 );
 
     localparam [1:0] RADIX4 = 2'd0;
@@ -811,6 +812,12 @@ module fde_kernel #(
     wire [22:0] aligned_re = {aligned_re_high[22:16], aligned_re_middle[15:8], aligned_re_low[7:0]};
     wire [22:0] aligned_im = {aligned_im_high[22:16], aligned_im_middle[15:8], aligned_im_low[7:0]};
 
+    // The tap floor tests every bit of a part against its sign, so each sign has two copies of
+    // its own (im, im, re, re from bit 3 down), one for each half of the part, which keeps the
+    // output flops within their load limit.
+    wire [17:0] finished_re = finish_output(round_re);
+    wire [17:0] finished_im = finish_output(round_im);
+
     always @(posedge clk) begin
         if (!rst_n) begin
             round_valid <= 1'b0;
@@ -822,6 +829,7 @@ module fde_kernel #(
         round_re <= round_word(aligned_re);
         round_im <= round_word(aligned_im);
         out_data <= {finish_output(round_im), finish_output(round_re)};
+        out_sign <= {{2{finished_im[17]}}, {2{finished_re[17]}}};
     end
 
     assign out_next = round_valid;

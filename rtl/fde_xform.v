@@ -101,9 +101,10 @@ module fde_xform #(
     // A pass starts with a launch cycle, in which the index generators load their first
     // points; the next launch follows one pass period later. The settings registers take
     // their own copies of the launch pulse: bit 0 for the pass flags, 1 for the store and
-    // kernel settings, 2 for the window and 3 for the PN settings.
+    // kernel settings, 2 for the window, 3 for the PN settings, and 4 to 7 for the floor masks'
+    // halves of lanes 0 and 1.
     reg        launch;
-    reg [3:0]  launch_settings;
+    reg [7:0]  launch_settings;
     reg        running;
     reg [2:0]  pass;
     reg [12:0] pass_cycle;
@@ -119,7 +120,7 @@ module fde_xform #(
     always @(posedge clk) begin
         if (!rst_n) begin
             launch <= 1'b0;
-            launch_settings <= 4'd0;
+            launch_settings <= 8'd0;
             running <= 1'b0;
             pass <= 3'd0;
             pass_cycle <= 13'd0;
@@ -127,11 +128,11 @@ module fde_xform #(
             step_done <= 1'b0;
         end else begin
             launch <= 1'b0;
-            launch_settings <= 4'd0;
+            launch_settings <= 8'd0;
             step_done <= write_finish;
             if (step_start) begin
                 launch <= 1'b1;
-                launch_settings <= 4'hf;
+                launch_settings <= 8'hff;
                 running <= 1'b1;
                 pass <= 3'd0;
                 pass_cycle <= 13'd0;
@@ -143,7 +144,7 @@ module fde_xform #(
                         running <= 1'b0;
                     end else begin
                         launch <= 1'b1;
-                        launch_settings <= 4'hf;
+                        launch_settings <= 8'hff;
                         pass <= pass + 3'd1;
                         pass_cycle <= 13'd0;
                     end
@@ -491,6 +492,7 @@ module fde_xform #(
                 wire        kernel_valid;
                 wire        kernel_next;
                 wire [35:0] kernel_data;
+                wire [3:0]  kernel_sign;
 
                 fde_kernel #(
                     .LANE (lane)
@@ -510,15 +512,17 @@ module fde_xform #(
                     .out_ahead           (kernel_ahead[lane]),
                     .out_next            (kernel_next),
                     .out_valid           (kernel_valid),
-                    .out_data            (kernel_data)
+                    .out_data            (kernel_data),
+                    .out_sign            (kernel_sign)
                 );
 
                 // The window pass writes the kernel's output, so the floor tests that.
                 fde_xform_floor u_floor (
                     .clk    (clk),
-                    .load   (launch_settings[2]),
+                    .load   (launch_settings[4 + 2 * lane +: 2]),
                     .level  (frame_floor),
                     .data   (kernel_data),
+                    .sign   (kernel_sign),
                     .active (window_active),
                     .below  (tap_below[lane])
                 );

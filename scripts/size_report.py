@@ -14,8 +14,10 @@ def fail(message):
 
 
 # Rows of the table, in order. A named cell's unit comes from the first pattern that matches
-# its instance name. Only registers, macros and clock gates keep their names in the flat
+# its instance name, except that every clock gate, inside a unit or a store wrapper too, has
+# the clock gates' row. Only registers, macros and clock gates keep their names in the flat
 # netlist, so every gate is counted with the unit of its loads (attribute_gates).
+CLOCK_GATES = r"(\S*\.)?u_(\w+_)?clkgate\."
 UNITS = [
     ("frontend", "front end", r"u_frontend\."),
     ("kernel0", "kernel, lane 0", r"u_xform\.lanes\[0\]\.present\.u_kernel\."),
@@ -32,7 +34,7 @@ UNITS = [
     ("output", "output", r"u_output\."),
     ("ahb", "AHB slave and bridge", r"(u_ahb|u_bridge|u_fabric_rstsync)\."),
     ("regs", "register file", r"u_regs\."),
-    ("clock_gates", "clock gates", r"u_\w+_clkgate\."),
+    ("clock_gates", "clock gates", CLOCK_GATES),
     ("stores", "store request merge", r"u_stores\.(?!u_\w+\.u_macro$)"),
     ("top", "top level", r"(u_core_rstsync\.|core_rst_n\$|port_rst_n\$)"),
     ("macros", "SRAM macros", r"u_stores\.u_\w+\.u_macro$"),
@@ -225,6 +227,8 @@ def read_netlist(path, library):
 
 
 def unit_of_name(name, line):
+    if re.match(CLOCK_GATES, name):
+        return "clock_gates"
     for key, _, pattern in UNITS:
         if re.match(pattern, name):
             return key
