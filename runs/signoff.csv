@@ -2,19 +2,19 @@ name,figure,value
 fde,bench_cycles,627030
 fde,bench_frame_cycles,99781
 fde,bench_latency_cycles,96000
-fde,cell_area_um2,16051
+fde,cell_area_um2,16355.8
 fde,core_area_um2,81271.5
 fde,die_area_um2,83830.1
-fde,excepted_endpoints,1268
+fde,excepted_endpoints,1284
 fde,exceptions,9
-fde,hold_slack_ns,0.009663
+fde,hold_slack_ns,0.009348
 fde,max_delays_ns,3.382
 fde,period_ns,0.882
-fde,power_mw,99.0028
-fde,setup_slack_ns,0.043881
-fde,synth_cells,88669
-fde,timed_endpoints,100281
-fde,wire_length_um,686981
+fde,power_mw,62.3955
+fde,setup_slack_ns,0.03882
+fde,synth_cells,91156
+fde,timed_endpoints,100784
+fde,wire_length_um,709390
 fde_eco1,bench_cycles,627030
 fde_eco1,bench_frame_cycles,99781
 fde_eco1,bench_latency_cycles,96000

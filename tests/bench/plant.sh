@@ -2,7 +2,8 @@
 # Builds the testbench on copies of the RTL, each with one planted fault, and checks that the
 # run named for it fails with the message that belongs to it:
 # plant.sh [latency|gap|request|gate|tail|settings|floor_upper|floor_lower|mmse_gate_early|
-#           mmse_gate_result|mmse_gate_late|macro_gate_open|macro_gate_write ...]
+#           mmse_gate_result|mmse_gate_late|macro_gate_open|macro_gate_write|
+#           macro_gate_reset ...]
 # With no names it runs them all. PLANT_RTL names the RTL folder (rtl by default).
 set -u
 cd "$(dirname "$0")/../.."
@@ -12,7 +13,7 @@ source_rtl=${PLANT_RTL:-rtl}
 plants=("$@")
 if [ ${#plants[@]} -eq 0 ]; then
   plants=(latency gap request gate tail settings floor_upper floor_lower mmse_gate_early mmse_gate_result
-    mmse_gate_late macro_gate_open macro_gate_write)
+    mmse_gate_late macro_gate_open macro_gate_write macro_gate_reset)
 fi
 
 failed=0
@@ -103,14 +104,21 @@ for name in "${plants[@]}"; do
       perl -0pi -e 's/\.enable      \(ce \| ~rst_n\)/.enable      (1\x27b1)/ or die "macro enable\n"' \
         "$rtl/fde_sram.v" || exit 1
       test=workload
-      expect='Assertion failed in .*macro_gate_rest'
+      expect='Assertion failed in .*macro_gate_\(rest\|edges\)'
       ;;
     macro_gate_write)
       # a macro's clock stops in the cycles that write it
       perl -0pi -e 's/\.enable      \(ce \| ~rst_n\)/.enable      (ce \& ~we | ~rst_n)/ or die "macro enable\n"' \
         "$rtl/fde_sram.v" || exit 1
       test=workload
-      expect='^ERROR '
+      expect='macro clock edge 0, request 1'
+      ;;
+    macro_gate_reset)
+      # a macro's gate stays closed in reset, as a mutant of the sign-off did
+      perl -0pi -e 's/\.enable      \(ce \| ~rst_n\)/.enable      (ce)/ or die "macro enable\n"' \
+        "$rtl/fde_sram.v" || exit 1
+      test=resets
+      expect='macro clock edge 0, request 1'
       ;;
     *)
       echo "unknown plant $name"
@@ -119,7 +127,7 @@ for name in "${plants[@]}"; do
   esac
 
   if ! verilator --binary --timing --assert -Wno-fatal --timescale 1ns/1ps -Itb -I"$rtl" --top-module fde_tb \
-      -Mdir "$build/$name/obj" -j 4 tb/fde_tb.sv "$rtl"/*.v tb/models/*.v > "$build/$name/verilate.log" 2>&1; then
+      -Mdir "$build/$name/obj" -j 4 tb/fde_tb.sv "$rtl"/*.v tb/models/*.v tests/bench/gate_checks.sv > "$build/$name/verilate.log" 2>&1; then
     grep -m 20 '%Error' "$build/$name/verilate.log"
     echo "$name: bench build failed, see $build/$name/verilate.log"
     failed=$((failed + 1))

@@ -39,7 +39,7 @@ if ! yosys -q -p "$script write_verilog -noattr $build/cells.v" > "$build/cells.
   echo "scan FAIL: cell models"
   exit 1
 fi
-for gate in $(grep -oE '\bICGx[0-9]+_ASAP7_75t_[A-Z]+\b' "$netlist" | sort -u); do
+for gate in $(grep -oE '\bICGx[0-9]+[A-Z]*_ASAP7_75t_[A-Z]+\b' "$netlist" | sort -u); do
   sed "s/\bICGx1_ASAP7_75t_L\b/$gate/" tb/models/ICGx1_ASAP7_75t_L.v
 done > "$build/clock_gates.v"
 

@@ -39,6 +39,15 @@ CASES = [
      0, 0, 10, 7),
 ]
 
+# The same window pass at every other floor, so that each bit of the decoded mask is tested at
+# the level where it changes.
+# Floors from 10 up take smaller pass shifts, so that their spectrum fits in 18 bits.
+CASES += [
+    ("ifft_window_floor%d" % floor, OP_IFFT, STORE_B, STORE_C, (2,) * 6 if floor < 10 else (1,) * 6,
+     POINTS, LAST_WINDOW, 945, 5, 0, 0, 10, floor)
+    for floor in range(1, 16) if floor != 7
+]
+
 # Full-scale points with shifts of 0 to 2 drive every pass of both lanes past both bounds of the
 # kernel output, so this case is kept in tests/cases and checked with +saturation.
 SATURATION_CASES = [

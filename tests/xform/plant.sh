@@ -1,14 +1,14 @@
 #!/bin/bash
 # Builds the transform bench on copies of the RTL with one bound of the kernel's clamp or of the
 # tap floor moved by a step, and checks that the case for that bound fails on it:
-# plant.sh [positive|negative|floor_upper|floor_lower ...]
+# plant.sh [positive|negative|floor_upper|floor_lower|floor_mask ...]
 set -u
 cd "$(dirname "$0")/../.."
 
 build=build/xform/plant
 plants=("$@")
 if [ ${#plants[@]} -eq 0 ]; then
-  plants=(positive negative floor_upper floor_lower)
+  plants=(positive negative floor_upper floor_lower floor_mask)
 fi
 
 failed=0
@@ -49,6 +49,15 @@ $1    & ~|(im_change & upper) & data[35:18] != {1\x27b1, upper};/ or die "below\
       vectors="$build/$name/vectors"
       arguments=+case=ifft_window_floor
       expect='^  ifft_window_floor tap [0-9]+ \((re -128, im -?[0-9]+|re -?[0-9]+, im -128)\): kept, the model clears it$'
+      ;;
+    floor_mask)
+      # each low bit of the floor mask is decoded for the level one away, as a mutant of the
+      # sign-off did in one lane
+      perl -0pi -e 's/upper\[i\] <= i >= level;/upper[i] <= (i ^ 1) >= level;/ or die "mask\n"' \
+        "$rtl/fde_xform_floor.v" || exit 1
+      vectors="$build/$name/vectors"
+      arguments=+case=ifft_window_floor3
+      expect='^  ifft_window_floor3 tap [0-9]+ .*: (cleared, the model keeps it|kept, the model clears it)$'
       ;;
     *)
       echo "unknown plant $name"
