@@ -24,7 +24,33 @@ scan_swap
 # first placement and chains
 global_placement -density $place_density
 scan_stitch $scan_chains $scan_chain_hclk $scan_out_gate
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# pins
+# The pins keep release 1.1's places, so that the receiver's top does not change. Each signal
+# pin takes its layer and rectangle from the list that was written from 1.1's LEF abstract.
+set pin_count 0
+set pin_list [open flow/pins_1_1.txt]
+while {[gets $pin_list line] >= 0} {
+    if {![regexp {^pin (\S+) \S+ (M[0-9]) (\S+) (\S+) (\S+) (\S+)$} $line -> name layer x0 y0 x1 y1]} {
+        continue
+    }
+    if {$name in {VDD VSS}} {
+        continue
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr pin_count
+}
+close $pin_list
+set signal_pins 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL"} {
+        incr signal_pins
+    }
+}
+if {$pin_count != $signal_pins} {
+    error "flow/pins_1_1.txt places $pin_count pins of $signal_pins"
+}
 
 # timing-driven placement
 # The constraints are read only now, because the crossing exceptions name register

@@ -202,8 +202,8 @@ verdict lef $problems
 
 # Pins against release 1.1's
 # The receiver's top was laid out against 1.1's abstract, so every pin keeps its name,
-# direction, layer and shape. tests/cases/lef_pins/pins_1_1.txt was written by this script
-# from 1.1's LEF, with PIN_LIST_OUT naming the file.
+# direction, layer and shape. flow/pins_1_1.txt was written by this script from 1.1's LEF,
+# with PIN_LIST_OUT naming the file, and placement puts the pins there.
 set pin_lines {}
 foreach mterm [$master getMTerms] {
     foreach mpin [$mterm getMPins] {
@@ -222,7 +222,7 @@ if {[info exists ::env(PIN_LIST_OUT)]} {
     close $out
 }
 set problems {}
-set reference_file tests/cases/lef_pins/pins_1_1.txt
+set reference_file flow/pins_1_1.txt
 if {![file exists $reference_file]} {
     lappend problems "$reference_file is missing"
 } else {
