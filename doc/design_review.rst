@@ -217,8 +217,9 @@ floor value tried (1 to 15, all PN modes).
        build, as the patch renamed the engine's write-data outputs and added an input.
      - medium
      - The patch updates the unit bench's ports (the floor held at 0 there).
-     - ``make eco1-checks`` runs it; passes. The window pass with a nonzero floor is tested
-       by the top bench's ``floor`` run only.
+     - ``make checks`` runs it; passes. From release 2.0 its case ``ifft_window_floor`` runs
+       the window pass at FLOOR 7 with taps on both sides of both bounds, and
+       ``tests/xform/plant.sh`` catches either bound moved by one.
    * - T4
      - The specification said the long channels' paths reach 594 and 944 taps; they lie
        within those, the last at 560 and 843.
@@ -235,12 +236,75 @@ floor value tried (1 to 15, all PN modes).
      - ``tests/bench/run.sh`` with no arguments ran every case folder, so the 1.1 run
        ``floor`` failed on the 1.0 RTL.
      - low
-     - ``run.sh`` takes the runs of the design description (``design.json`` for 1.0,
-       ``eco/design.json`` for 1.1).
-     - ``tests/bench/run.sh`` on 1.0 runs eleven runs and passes; with the 1.1 description
-       and RTL it runs twelve and passes.
+     - ``run.sh`` takes the runs of the design description, ``design.json``.
+     - ``tests/bench/run.sh`` runs the twelve runs of 2.0 and passes.
    * - T7
      - The comment of the ECO's sign-off configuration gave 8 flops and about 530 gates.
      - low
      - Corrected to the 80 flops and about 600 gates.
-     - ``signoff/fde_eco1.toml``; the ``frozen`` check's cells_added figure.
+     - Release 1.1's ECO configuration (commit 171913e); the ``frozen`` check's cells_added
+       figure.
+
+Release 2.0: clock gates
+========================
+
+The clock gates of release 2.0 (specification, Power) had the same review. A reviewer with no
+part in them got the requirements, the specification with the plan and the interface, read the
+RTL and the locked simulation models, and worked cases through them, looking first at mode
+changes: reset release, scan shift and capture, frame and channel changes, gates that close
+before a unit's last output, register reads and the settings latched at the first beat. None
+of these broke the plan. The reviewer reported the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 6 30 34
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, state
+   * - P1
+     - A macro gate of size x1 drives the macro's clock pin (25 fF) alone: at SS its output
+       slew is about 291 ps, over the macro library's 227 ps limit, and its 144 ps delay would
+       cost the macro inputs' hold unless the tree balances it.
+     - medium
+     - The flow sizes each macro gate for its pin, and the tree builder balances the gated
+       macro pins with the registers (specification, Power).
+     - Record r20: repair sizes every macro gate to ``ICGx8DC``, the sign-off's electrical
+       check finds no slew or load miss, and the SRAM clock pins arrive within 8 ps of the
+       registers' mean at SS. The sign-off's hold at FF passes.
+   * - P2
+     - Mutants of the lane gate's enable that hold it open (the reset term or the operand
+       strobe stuck at 1, the test enable inverted) change no port, so no bench can kill them,
+       and they use the margin of the mutant check's bar.
+     - medium
+     - The specification lists the gates' survivors with the argument for each.
+     - Specification, Verification; record r20 gives the sign-off's mutant draw. The sign-off
+       sets aside or proves harmless a mutant that only keeps a power-saving gate open.
+   * - P3
+     - The plant that stopped the lane's clock a cycle early removed the edge that empties the
+       valid pipeline, which only the assertions read; the edge that loads the last result
+       was untested.
+     - low
+     - ``mmse_gate_early`` now drops that edge (the last stage of the strobe's delay line),
+       and ``mmse_gate_drain`` the one after it. The RTL comment says what the last edge is for.
+     - ``tests/bench/plant.sh``: ``mmse_gate_early`` caught by ``mmse_gate_occupancy``, and
+       ``mmse_gate_result``, with the equalizer's assertions taken out, caught at the ports
+       (frame 0, symbol 0). Dropping only the last stage of the delay line is not caught,
+       since in a continuous stream the drain term of the operand before holds that edge.
+   * - P4
+     - ``macro_gate_rest`` read ``scan_en`` at the checked edge and the chip enable before
+       it, so a capture edge right after the last shift edge failed it.
+     - low
+     - Every term is taken before the checked edge.
+     - The reviewer's case (write, read, an idle edge, a read, a shift edge, a capture edge)
+       passes. A plant that stops a macro's clock on writes (``macro_gate_write``) is
+       caught at the ports.
+   * - P5
+     - The reviewed interface did not map REV at 0x014, which the RTL serves, and the
+       Verification section still named the 1.1 patch files.
+     - low
+     - The interface maps REV, and Verification lists the new assertions and plants.
+     - :doc:`interface`, specification, Verification. The register unit bench reads REV.
+

@@ -7,11 +7,12 @@ between the synchronizer and the PN correlator on its west side and the deinterl
 east side, and firmware reaches it over AHB-Lite from the north. It runs on the core clock
 ``clk`` (882 ps) and the fabric clock ``hclk`` (2.5 ns), as described in :doc:`specification`
 (Clocks and resets). What the block does at its ports is specified in :doc:`interface`.
-Release 1.0 passed the whole sign-off in record r14. Release 1.1 is the 1.0 layout with the tap
-floor added by an ECO (record r16), with the same pins, outline and placement. Its views come
-from ``make eco1-views`` into ``build/eco1/handoff/`` under the same names, and ``make
-eco1-handoff`` reads them back. The figures below are from the 1.0 layout unless they name
-another record.
+Release 2.0 is a new layout from the RTL with 1.1's function, pins, outline and floorplan, and
+with clock gates on the nine macros and the two equalizer lanes, which bring the block's power
+from 99.35 to 62.22 mW (record r21). Software tells it from 1.x by the REV register
+(:doc:`interface`). ``make handoff`` holds its LEF pins to release 1.1's, so the receiver's top
+needs no change. Releases 1.0 and 1.1 rebuild at their own commits (README, Releases). The
+figures below are from the 2.0 layout unless they name another record.
 
 Views
 =====
@@ -20,8 +21,9 @@ Views
 synthesis, floorplan, placement, clock tree, routing and the post-route ECO, merges the GDS,
 and then writes the abstract, the constraints of both modes and a timing model for each mode
 and corner from the ECO's database. ``make signoff`` runs the whole sign-off on the same
-results, and ``make handoff`` reads every view back as the top would. Nothing under ``build/``
-is committed. The views of another final layout, such as an ECO's, are written and checked by
+results, and ``make handoff`` reads every view back as the top would and compares the LEF's
+pins with release 1.1's list (``tests/cases/lef_pins``). Nothing under ``build/`` is
+committed. The views of another final layout, such as an ECO's, are written and checked by
 ``make views handoff VIEWS_SOURCE=DIR HANDOFF_DIR=DIR``, where ``DIR`` holds ``fde_final.odb``
 with its DEF, netlist, SPEF and GDS.
 
@@ -89,44 +91,49 @@ The die is the core plus 2.16 um on each side, a core of 365.742 x 222.210 um in
 370.062 x 226.530 um, held at the outline of the RTL freeze. The LEF abstract blocks every
 metal from M1 to M9 over the whole die, so the top routes nothing across the block.
 
-In 1.0 the input ``cir_last`` had 16.1 fF of pin capacitance at SS, because its first buffer
-stood about 80 um inside the edge. The 1.1 ECO drives it from a buffer beside its pin. The pin
-capacitance of every input in the 1.1 timing models (``python3 scripts/pin_caps.py`` on
-``fde_slow.lib`` and ``fde_fast.lib``, record r16), with a bus's bits as a range:
+The pin capacitance of every input in the 2.0 timing models (``python3 scripts/pin_caps.py`` on
+``fde_slow.lib`` and ``fde_fast.lib``, record r21), with a bus's bits as a range:
 
-===========  ====  ============  ============
-input        bits  SS, fF        FF, fF
-===========  ====  ============  ============
-clk          1     2.70          3.19
-rst_n        1     0.81          0.92
-fr_valid     1     0.75          0.83
-fr_first     1     0.78          0.86
-fr_last      1     0.81          0.88
-fr_seq       4     0.74 - 0.94   0.81 - 1.02
-fr_chan      3     1.48 - 1.58   1.73 - 1.82
-fr_pn        2     0.99 - 1.49   1.07 - 1.73
-fr_i0        12    0.68 - 0.85   0.76 - 0.92
-fr_q0        12    0.68 - 0.70   0.76 - 0.78
-fr_i1        12    0.68 - 0.85   0.76 - 0.92
-fr_q1        12    0.68 - 0.72   0.76 - 0.80
-cir_valid    1     1.40          1.64
-cir_first    1     1.34          1.57
-cir_last     1     0.90          0.97
-cir_seq      4     0.78 - 0.95   0.86 - 1.03
-cir_i        12    0.70 - 1.02   0.77 - 1.14
-cir_q        12    0.73 - 4.63   0.80 - 4.75
-hclk         1     3.42          3.92
-hresetn      1     0.69          0.77
-hsel         1     0.87          0.95
-haddr        12    0.70 - 0.87   0.78 - 0.94
-hwrite       1     0.79          0.87
-hsize        3     0.76 - 0.79   0.84 - 0.87
-htrans       2     0.01 - 0.77   0.01 - 0.84
-hwdata       32    0.69 - 0.86   0.76 - 0.94
-hready       1     0.73          0.80
-scan_en      1     0.81          0.93
-scan_in      16    0.77 - 5.72   0.85 - 5.80
-===========  ====  ============  ============
+===========  ====  ==============  ==============
+input        bits  SS, fF          FF, fF
+===========  ====  ==============  ==============
+clk          1     2.63            3.12
+rst_n        1     0.82            0.94
+fr_valid     1     0.83            0.90
+fr_first     1     4.87            5.12
+fr_last      1     0.89            0.97
+fr_seq       4     19.87 - 25.46   19.95 - 25.54
+fr_chan      3     0.92 - 3.55     1.04 - 3.79
+fr_pn        2     1.42 - 4.85     1.66 - 4.93
+fr_i0        12    0.68 - 0.79     0.76 - 0.87
+fr_q0        12    0.70 - 3.96     0.78 - 4.03
+fr_i1        12    0.68 - 6.95     0.75 - 7.02
+fr_q1        12    0.69 - 21.18    0.76 - 21.26
+cir_valid    1     3.73            3.97
+cir_first    1     0.77            0.86
+cir_last     1     3.01            3.26
+cir_seq      4     0.82 - 0.91     0.89 - 1.03
+cir_i        12    0.70 - 15.90    0.78 - 16.02
+cir_q        12    0.85 - 14.25    0.92 - 14.32
+hclk         1     3.41            3.91
+hresetn      1     0.80            0.92
+hsel         1     0.97            1.09
+haddr        12    0.70 - 0.86     0.77 - 0.98
+hwrite       1     0.75            0.82
+hsize        3     0.87 - 0.95     0.99 - 1.08
+htrans       2     0.01 - 0.92     0.01 - 1.04
+hwdata       32    0.70 - 0.92     0.77 - 1.04
+hready       1     0.87            0.99
+scan_en      1     0.81            0.93
+scan_in      16    0.80 - 7.71     0.88 - 7.79
+===========  ====  ==============  ==============
+
+Most inputs see one buffer close to the pin. Some bits of ``fr_seq``, ``fr_q1``, ``cir_i``,
+``cir_q``, ``fr_i1`` and ``scan_in`` see 7 to 25 fF, since timing repair left their first buffer
+far from the pin (``cir_q[5]`` drove a buffer about 110 um inside the edge in record r20). In
+1.1 the largest was 4.63 fF (``cir_q``). The sign-off times every input with the
+specification's driver and these loads, and the top should take the same figures from the
+models. Buffers placed at the pins would bring these back to 1.1's figures in a later layout.
 
 ``htrans[0]`` drives nothing inside the block (the slave tells IDLE and BUSY apart by
 ``htrans[1]`` alone), so its 0.01 fF is the pin's wire, and the timing models have no arc for
@@ -149,20 +156,20 @@ Each clock has its own tree inside the block, from its pin to the registers. The
 below count from the mean clock arrival at the block's registers, not from the clock pin. The
 top must therefore clock the neighbours' port registers at the block's insertion delay after the
 clock pin, or the difference comes out of the budgets. The mean arrival at the registers, and
-the spread of the port registers' arrivals about it, were these in r14:
+the spread of the port registers' arrivals about it, were these in r21:
 
 =====  ======  =============  ==========  =====================
 clock  corner  mean arrival   port skew   skew limit at ports
 =====  ======  =============  ==========  =====================
-clk    SS      268 ps         15.1 ps     44.1 ps
-clk    FF      186 ps         10.7 ps     44.1 ps
-hclk   SS      63 ps          0.8 ps      125 ps
-hclk   FF      40 ps          1.0 ps      125 ps
+clk    SS      284 ps         13.0 ps     44.1 ps
+clk    FF      195 ps         11.2 ps     44.1 ps
+hclk   SS      63 ps          0.6 ps      125 ps
+hclk   FF      40 ps          0.8 ps      125 ps
 =====  ======  =============  ==========  =====================
 
-The SRAMs' clock pins arrive within the registers' spread (259 to 275 ps at SS in the flow's
-clock report). The timing
-models carry the same insertion delays in their clock arcs.
+The SRAMs' clock pins, each behind its own clock gate from 2.0, arrive within the registers'
+spread (273 to 287 ps at SS in the flow's clock report). The timing models carry the same
+insertion delays in their clock arcs.
 
 Port budgets
 ============
@@ -226,8 +233,8 @@ Scan
 There are 16 chains. Chains 0 to 14 shift on ``clk`` and chain 15 on ``hclk``, both at 10 ns,
 with ``scan_en`` high. ``scan_en`` also opens every clock gate. The project's scan shift
 simulation holds ``rst_n`` and ``hresetn`` high while shifting, and the tester should do the
-same. In the layout of record r14 the ``clk`` chains hold 1,318 to 1,321 flops each and chain
-15 holds 103, so a full load takes 1,321 shift cycles (13.2 us at 100 MHz). The scan ports are
+same. In the layout of record r21 the ``clk`` chains hold 1,324 to 1,329 flops each and chain
+15 holds 103, so a full load takes 1,329 shift cycles (13.3 us at 100 MHz). The scan ports are
 timed in shift mode only, and only the shift models have arcs for them (Views).
 
 Only shift is constrained. No capture-mode constraints, test patterns or scan description for a
@@ -237,17 +244,29 @@ Power
 =====
 
 The sign-off's power analysis of the functional workload (six channels at their slot pitch, at
-TT) gives 99.0 mW in r14: 51.5 mW in the nine macros (their Liberty power plus the 2.5 mW a
-macro that the limits assume, so an estimate), 8.5 mW in the clock network, 27.1 mW in the
-other registers and 12.0 mW in the logic. Leakage is 1.5 mW of the total. Scan shift was not
-analysed.
+TT) gives 62.22 mW for 2.0 (record r21), against 99.35 mW for 1.1:
+
+=============  ========  ========
+class          1.1, mW   2.0, mW
+=============  ========  ========
+macros            51.46     34.74
+registers         27.23     13.74
+clock network      8.56      4.36
+logic             12.10      9.39
+total             99.35     62.22
+leakage            1.51      1.54
+=============  ========  ========
+
+The macro figure holds the 2.5 mW for each macro that the limits assume (22.5 mW) and the rest
+from the macro's Liberty, so it is an estimate. Leakage is part of the classes above. Scan
+shift was not analysed. Every clock gate is open while ``scan_en`` is high.
 
 Static IR drop
 ==============
 
 The static IR drop limit is 2.5% of the supply on each rail, with 2.5 mW taken for each SRAM
-macro. In r14 the block drops 1.64% on VDD and 1.56% on VSS, worst at a leaf clock buffer in
+macro. In r21 the block drops 1.42% on VDD and 1.35% on VSS, worst at a leaf clock buffer in
 the east column, with every M9 strap held at the supply over its whole length. The top must
 therefore feed the M9 straps along their length, not only at their ends, and its own grid may
-take the rest of the budget, 0.86 points on VDD and 0.94 on VSS, if the block's 2.5% is the
+take the rest of the budget, 1.08 points on VDD and 1.15 on VSS, if the block's 2.5% is the
 chip's limit. The figures rest on the SRAM's typical-only power and are estimates.

@@ -2,7 +2,7 @@
 rockfish-fde: frequency-domain equalizer
 ===========================================
 
-:Version: 1.1
+:Version: 2.0
 
 The block equalizes the DTMB single-carrier frames of six receiver channels, one frame at a
 time, in fixed slots. For each frame it folds the PN padding onto the frame head, transforms
@@ -279,7 +279,9 @@ below the body in PN945.
 The test reads the kernel's output in the cycle that it is written, and the clear of each
 quarter word is registered alongside the write data and applied on the way to the stores, so
 the schedule and the latency are those of version 1.0. Each lane decodes the frame's FLOOR into
-the mask of bits that must equal the sign when a pass is launched.
+the mask of bits that must equal the sign when a pass is launched, on a launch pulse of its own.
+The test compares each part's 17 lower bits with its sign, so the kernel gives the two signs a
+copy of their own (``out_sign``), and the output flops keep within 32 loads (record r20).
 
 Front end
 =========
@@ -547,8 +549,16 @@ on the nearest leaf of the ungated tree instead left the middle stores up to 190
 and cost 11,000 hold buffers. The port budgets count from the mean clock arrival at the
 registers, so the constraints are read again once the tree exists. Repair then runs at both
 corners, and a second hold pass in ``shift`` mends the SI and SE pins, which ``func`` does not
-time. In the signed-off layout (run r14) the ``clk`` tree reaches the registers in 268 ps on
-average at SS (186 ps at FF) with 29 ps of skew, and the ``hclk`` tree in 63 ps (40 ps at FF).
+time. In the signed-off 1.0 layout (record r14) the ``clk`` tree reached the registers in 268 ps
+on average at SS (186 ps at FF) with 29 ps of skew, and the ``hclk`` tree in 63 ps (40 ps at FF).
+
+From release 2.0 eleven of the gates stand inside the tree (Clock gates). Placement puts each
+macro's gate past the macro's end beside its clock pin, and each equalizer lane's gate at the
+mean place of its sinks. The tree builder then moves a gate to the root of its own branch and
+balances the gated branches with the rest, and repair sizes the macro gates for their pins
+(``ICGx8DC``). In the 2.0 layout (record r20) the ``clk`` tree reaches the registers in 290 ps on
+average at SS (199 ps at FF) with 23 ps of skew, and the SRAM clock pins within 8 ps of the
+registers' mean.
 
 After routing, the ECO stage times the extracted design in both modes at SS and FF and repairs
 whatever is below 5 ps of setup or hold slack, or breaks a slew, load or fanout limit. Only new
@@ -557,20 +567,22 @@ and resized cells move, and only their nets are routed again.
 Size
 ====
 
-The frozen RTL synthesizes to 89,657 cells (run r08): 89,648 standard cells, 19,879 of them
-registers, and the nine macros. ``scripts/size_report.py`` splits that netlist by unit, reading
+The RTL of release 2.0 synthesizes to 89,191 cells (record r20): 89,182 standard cells, 19,963
+of them registers, and the nine macros. ``scripts/size_report.py`` splits that netlist by unit, reading
 the SS Liberty files named in ``flow/settings.tcl``::
 
     python3 scripts/size_report.py build/flow/synth/fde_synth.v
 
 The netlist is flat, and only registers, macros and clock gates keep their hierarchical names
 (``u_xform.lanes[1].present.u_kernel.out_data[10]``, for example). Each gate is therefore
-counted with the unit that takes most of its loads. Only 460 gates (25 um2) have loads in more
-than one unit, which bounds the error of the split. The register copies are the flops that the
+counted with the unit that takes most of its loads. Only 518 gates (29 um2) have loads in more
+than one unit, which bounds the error of the split. The clock gates' row holds the 15 ICGs,
+those inside the store wrappers and the equalizer lanes too, and the logic that only their
+enables read. The register copies are the flops that the
 RTL writes only as copies of another register, to cut its loads (record r07). Of each copied
 register, every flop beyond the first with the same D is counted in that row and not with its
 unit. The scan row is the area that the swap to SDFH at the start of placement adds (0.073 um2
-for each of 19,877 flops), and the swap adds no cells. The top level holds the core reset's
+for each of 19,961 flops), and the swap adds no cells. The top level holds the core reset's
 synchronizer and registers, the tie cells and the buffers that hold ``scan_out`` low until the
 chains are stitched. Areas are the Liberty areas, which give a macro 3,353.9 um2 against its
 LEF outline of 3,387.0 um2.
@@ -578,31 +590,31 @@ LEF outline of 3,387.0 um2.
 =========================  ======  =========  ===========  =========  ======
 unit                        cells  registers  full adders   area um2   share
 =========================  ======  =========  ===========  =========  ======
-front end                   2,973        982           75      481.1    3.2%
-kernel, lane 0             12,375      1,814        2,100    1,704.4   11.5%
-kernel, lane 1             12,294      1,814        2,113    1,699.4   11.4%
-equalizer, lane 0          16,871      3,831        3,098    2,509.5   16.9%
-equalizer, lane 1          16,932      3,831        3,096    2,513.0   16.9%
-slicer, lane 0                363         48           15       47.7    0.3%
-slicer, lane 1                367         48           15       48.1    0.3%
-transform control           4,320      1,260           71      679.5    4.6%
-padding rebuild            16,375      2,617        1,590    2,389.0   16.1%
-sequencer                     602        142            0       84.9    0.6%
-output                        518        201            0       85.6    0.6%
-AHB slave and bridge          719        147            0       99.3    0.7%
-register file               1,523        386            0      209.6    1.4%
-register copies             2,754      2,754            0      803.1    5.4%
-clock gates                    17          0            0        2.3    0.0%
-store request merge           623          0            0       46.9    0.3%
+front end                   3,022        986           77      484.7    3.3%
+kernel, lane 0             11,976      1,747        2,071    1,670.0   11.2%
+kernel, lane 1             11,957      1,747        2,085    1,667.2   11.2%
+equalizer, lane 0          16,912      3,892        3,103    2,527.7   17.0%
+equalizer, lane 1          16,854      3,892        3,125    2,521.8   17.0%
+slicer, lane 0                355         48           16       46.6    0.3%
+slicer, lane 1                354         48           16       46.6    0.3%
+transform control           4,639      1,334           58      726.5    4.9%
+padding rebuild            16,274      2,617        1,672    2,369.2   15.9%
+sequencer                     597        142            0       85.4    0.6%
+output                        517        201            0       85.8    0.6%
+AHB slave and bridge          718        147            0       99.5    0.7%
+register file               1,536        390            0      211.2    1.4%
+register copies             2,768      2,768            0      807.2    5.4%
+clock gates                    76          0            0        9.2    0.1%
+store request merge           605          0            0       55.1    0.4%
 top level                      22          4            0        2.4    0.0%
-scan swap (flops to SDFH)       0          .            .    1,449.0    9.8%
-standard cells             89,648     19,879       12,173   14,854.9  100.0%
+scan swap (flops to SDFH)       0          .            .    1,455.2    9.8%
+standard cells             89,182     19,963       12,223   14,871.4  100.0%
 SRAM macros                     9          .            .   30,184.7       .
 =========================  ======  =========  ===========  =========  ======
 
-The share is of the standard cells' area after the scan swap. One lane costs 31,523 cells and
-5,291 um2 after the swap, about 35% of the standard cells. That is lane 1's kernel, equalizer
-and slicer, its own registers in the transform control and its copies, and lane 0 costs 67
+The share is of the standard cells' area after the scan swap. One lane costs 31,163 cells and
+5,279 um2 after the swap, about 35% of the standard cells. That is lane 1's kernel, equalizer
+and slicer, its own registers in the transform control and its copies, and lane 0 costs 139
 cells more. A build with one lane would save this, but it needs about 148,000 cycles to the
 first symbol (r01) and cannot meet the 96,000-cycle latency, so both lanes stay.
 
@@ -610,20 +622,20 @@ The requirements estimated about 50,000 placed cells. That is roughly one lane w
 register copies (53,579 synthesized cells in r01), and the two lanes that the schedule needs
 account for the rest:
 
-- Arithmetic. The kernels, the equalizers and the padding rebuild hold 74,847 cells (83% of
-  the standard cells) and 11,997 of the 12,173 full adders. Each kernel lane has six 19 x 14
+- Arithmetic. The kernels, the equalizers and the padding rebuild hold 73,973 cells (83% of
+  the standard cells) and 12,056 of the 12,223 full adders. Each kernel lane has six 19 x 14
   multipliers, each equalizer lane six 18 x 18 multipliers, the scale by the reciprocal and a
   divider that takes one quotient bit a cycle, and the padding rebuild has 32 complex
   accumulators.
 - Pipeline registers. Every unit is pipelined for 882 ps, so registers are 22% of the cells and
-  43% of the standard-cell area before the swap (5,797 of 13,406 um2). An equalizer lane alone
-  holds 3,831 for its 28-cycle latency, and a third of them hold P while the divider works.
+  43% of the standard-cell area before the swap (5,822 of 13,416 um2). An equalizer lane alone
+  holds 3,892 for its 28-cycle latency, and a third of them hold P while the divider works.
 - Register copies. Synthesis keeps every register under its own name, even one that equals
-  another, so that equivalence and the scan chains see the registers of the RTL. The 2,754
-  copies (782 of selects and shifts, 1,972 of arithmetic operands) therefore stay. That is more
+  another, so that equivalence and the scan chains see the registers of the RTL. The 2,768
+  copies (796 of selects and shifts, 1,972 of arithmetic operands) therefore stay. That is more
   than the 2,351 flops that r07 added, since some registers were written as several copies
   before it. With the split multipliers that they need, r07 put the copies at 7,779 cells.
-- Scan. The swap adds 1,449 um2 but no cells.
+- Scan. The swap adds 1,455 um2 but no cells.
 - Layout. Timing repair and the clock trees add buffers and inverters, and the routed design
   of r10 has 100,484 cells without taps and fill, 10,836 more than synthesis.
 
@@ -659,15 +671,15 @@ pass as well, and their busiest pipeline bits change in 38% of the cycles.
 
 We take two measures:
 
-=====================  ===================================  ==========  ===========================
-measure                enable                               expected    cost
-=====================  ===================================  ==========  ===========================
-macro clock gates      the macro's chip enable, one gate    16.7 mW    9 ICGs; the chip enable
-(9 gates)              beside each macro's clock pin                    path ends at the gate
-equalizer lane gates   from the edge that takes an          about 20 mW 2 ICGs; one more rank of
-(2 gates)              operand to the edge after the last               tree in the lanes
+=====================  ===================================  ===========  ===========================
+measure                enable                               expected     cost
+=====================  ===================================  ===========  ===========================
+macro clock gates      the macro's chip enable, one gate    16.7 mW      9 ICGs; the chip enable
+(9 gates)              beside each macro's clock pin                     path ends at the gate
+equalizer lane gates   from the edge that takes an          about 20 mW  2 ICGs; one more rank of
+(2 gates)              operand to the edge after the last                tree in the lanes
                        result
-=====================  ===================================  ==========  ===========================
+=====================  ===================================  ===========  ===========================
 
 The macro saving is the clock energy of the cycles without an access: 2 x 3.05 mW x 0.71 for A,
 2 x 3.05 x 0.30 for B and for C, and 3.05 x (0.955 + 0.955 + 0.932) for P. The lane saving is
@@ -687,11 +699,31 @@ stays on the engine's clock, since the first operand of a pass must see the pass
 
 The timing cost is small. A chip enable is a register, or an OR of registers in the store
 merge, and reaches its gate with most of a period to spare, since the gate sits beside the
-macro at the end of the tree. The equalizer's request comes from the lane's valid registers
-through three gates. The tree builder balances the gated branches against the rest, so the
-lanes' registers see one ICG more than before at the same insertion delay. The area is 11 ICGs
-and the buffers of the rebalanced tree. Each gate has an RTL assertion (Verification), and a
-planted fault that stops the equalizer's clock one cycle early is caught.
+macro at the end of the tree. A gate of size x1 would give the macro's 25 fF clock pin a slew of
+about 290 ps at SS, past the macro library's 227 ps, so repair sizes each macro gate for its
+pin (``ICGx8DC``), and the tree builder balances the gate and pin with the registers. The
+equalizer's request comes from the lane's valid registers through an OR of about 30 terms. The
+tree builder balances the gated branches against the rest, so the lanes' registers see one ICG
+more than before at nearly the same insertion delay. The area is 11 ICGs and the buffers of the
+rebalanced tree. Each gate has an RTL assertion (Verification), and a planted fault that stops
+the equalizer's clock one cycle early is caught.
+
+Measured on the signed-off 2.0 layout (record r20), the block takes 62.40 mW:
+
+=============  ========  ========  ========  ==========
+class          1.1, mW   2.0, mW   saved     planned
+=============  ========  ========  ========  ==========
+macros            51.46     34.75     16.71  16.7
+registers         27.23     13.61     13.62  .
+clock network      8.56      4.60      3.96  .
+combinational     12.10      9.43      2.67  .
+total             99.35     62.40     36.96  about 37
+=============  ========  ========  ========  ==========
+
+The macro gates saved 16.71 mW, as planned, since each macro's clock now runs in exactly its
+accessed cycles. The lane gates saved the rest, 20.25 mW against about 20: the lanes' registers
+are clocked in 5.5% of the cycles, their logic holds its inputs, and the clock tree below their
+gates runs as rarely. Record r20 gives the split by unit.
 
 We leave these alone, since the figures promise little:
 
@@ -888,14 +920,25 @@ fde_xform  (unnamed)                          one request per macro a cycle, and
 
 ``tests/bench/plant.sh`` builds the bench on copies of the RTL that each hold one planted fault
 and checks that the run named for it fails with the message that belongs to it. ``gate``,
-``tail`` and ``settings`` are the three faults below. ``floor_upper`` and ``floor_lower`` move a
-bound of the tap floor by one. ``mmse_gate_early`` stops the equalizer's clock one cycle early,
-before the edge that empties its valid pipeline, and ``mmse_gate_late`` starts it one cycle
-late, after the edge that takes the first operand. ``macro_gate_open`` runs every macro's clock
-in every cycle, as in release 1.1.
+``tail`` and ``settings`` are the first three faults below. ``floor_upper`` and ``floor_lower``
+move a bound of the tap floor by one. ``mmse_gate_early`` stops an equalizer lane's clock one
+cycle early, before the edge that empties its valid pipeline, which only the assertions see.
+``mmse_gate_result`` stops it two cycles early, before the edge that loads the last result, with
+the lane's assertions taken out, and the ports show it. In a continuous stream of operands the
+drain term of the operand before holds that edge, so a request without only the last stage of
+the delay line changes nothing. ``mmse_gate_late`` starts the clock one cycle late, after the
+edge that takes the first operand. ``macro_gate_open`` runs every macro's clock in every cycle,
+as in release 1.1, ``macro_gate_write`` stops a macro's clock in its write cycles, and
+``macro_gate_reset`` keeps a macro's gate closed in reset.
 
-The sign-off's mutant check simulates the design as it rebuilds it, without assertions, so
-these three of its mutants survive. None of them changes any output port in any cycle:
+``tests/bench/gate_checks.sv`` is bound into the RTL of the project's own bench builds
+(``tests/bench/run.sh`` and ``plant.sh``, not the sign-off's). It checks that each macro's
+clock has an edge exactly when its chip enable, the core reset or ``scan_en`` was high before
+it, and ``macro_gate_reset``, a macro gate that stays closed in reset, fails it.
+
+The sign-off's mutant check simulates the design as it rebuilds it, without assertions, and
+five of its mutants survive in 2.0 (record r20). The last two are new in 2.0. None of the first
+four changes any output port in any cycle:
 
 - The output gate's test enable inverted. In functional mode the output unit is then clocked
   in every cycle, and with ``scan_en`` high it follows its request. The request covers the unit
@@ -916,6 +959,16 @@ these three of its mutants survive. None of them changes any output port in any 
   first launch changes it, and the kernel first uses the shift when the pass's first butterfly
   reaches the align rank, near the end of the kernel's 12 to 16 cycles.
 
-With each of the three mutants on, all eleven bench runs, with ``scan_en`` low and again with
-it held high, gave the same value on every output in every ``clk`` and ``hclk`` cycle as the
-design without it.
+- A macro gate that stays closed in reset (``~rst_n`` stuck at 1 in store B0's enable). In
+  reset every unit's chip enable is low, so the open gate would clock the macro with nothing to
+  write and no read whose data a unit takes, and after the reset both pass the same edges. The
+  bound check above catches it.
+- A bit of the loop constant inverted in one lane's floor mask (``i >= level``). A mask bit then
+  takes the level one away, which matters only at the odd levels next to it, and the top
+  bench runs FLOOR 7 and 5 alone. The transform engine's unit bench runs the window pass at
+  every FLOOR from 1 to 15, and ``tests/xform/plant.sh floor_mask``, the same fault in every
+  low bit, fails it at FLOOR 3.
+
+With each of the first three mutants on, all eleven bench runs of 1.1, with ``scan_en`` low and
+again with it held high, gave the same value on every output in every ``clk`` and ``hclk`` cycle
+as the design without it (record r16).
