@@ -42,6 +42,14 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# revision ties
+# The tie cells that fde_tie instantiates stay as cells, so that a metal-only change can
+# rewire each one; synthesis would otherwise fold them into the logic that they feed.
+set ties [get_cells -of_objects [get_pins -hierarchical {*/H */L}]]
+if {[llength $ties]} {
+    set_dont_touch $ties
+}
+
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -effort $synth_effort -stages $out_dir/stages
