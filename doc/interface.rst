@@ -143,7 +143,7 @@ address                name  access  fields
                                      bit 8 BUSY (read only, a frame is in the block)
 0x008                  ID    RO      0x4644_4501
 0x00C                  EPS   RW      epsilon of the channel refinement, unsigned
-0x014                  REV   RO      bits 15:8 major and 7:0 minor revision, 0x0000_0200
+0x014                  REV   RO      bits 15:8 major and 7:0 minor revision, 0x0000_0201
                                      (version 2.0 and later; unmapped in 1.x)
 0x100 + 0x10 c         CFG   RW      channel c (0 to 5): bits 1:0 QAM (0 4-QAM, 1 16-QAM,
                                      2 32-QAM, 3 64-QAM)
@@ -155,8 +155,10 @@ address                name  access  fields
 
 ID reads the same in every release, since drivers match it whole. Software tells the releases
 apart by REV and FLOOR: 1.0 and 1.1 answer a read of REV with ERROR, as any unmapped address,
-and 2.0 returns 0x0000_0200. Of the two 1.x releases, only 1.1 reads back a FLOOR that was
-written. The function of 2.0 is that of 1.1.
+2.0 returns 0x0000_0200 and 2.1 returns 0x0000_0201. Of the two 1.x releases, only 1.1 reads
+back a FLOOR that was written. The function of 2.0 and 2.1 is that of 1.1. The minor revision
+is held by tie cells that a metal-only fix can rewire, so such a fix of 2.1 reads as 0x0000_0202
+or later.
 
 All registers but ID and REV reset to zero on a core reset. Clearing ENABLE stops new bursts and CIRs from
 being taken; a burst or CIR already begun runs to its last marker, and a frame in the block runs

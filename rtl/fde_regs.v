@@ -36,7 +36,8 @@ module fde_regs (
 );
 
 localparam [31:0] ID_VALUE = 32'h4644_4501;
-localparam [31:0] REV_VALUE = 32'h0000_0200;
+localparam [7:0]  REV_MAJOR = 8'h02;
+localparam [7:0]  REV_MINOR = 8'h01;
 localparam CHANNELS = 6;
 
 reg        ctrl_enable;
@@ -45,6 +46,22 @@ reg [4:0]  stat_sticky;
 reg [31:0] eps;
 
 wire [32*CHANNELS-1:0] channel_rdata;
+
+// Minor revision
+// Each bit comes from a tie cell of its own, with a spare tie of the other value placed beside
+// it, so that a metal-only change can name itself in REV.
+wire [7:0] rev_minor;
+
+genvar rev_bit;
+generate
+    for (rev_bit = 0; rev_bit < 8; rev_bit = rev_bit + 1) begin : rev_minor_tie
+        fde_tie #(
+            .VALUE(REV_MINOR[rev_bit])
+        ) u_tie (
+            .value(rev_minor[rev_bit])
+        );
+    end
+endgenerate
 
 // Decode
 // Words 0 to 3 are CTRL, STAT, ID and EPS, and word 5 is REV. Channel c has CFG, SIG and CST
@@ -184,7 +201,7 @@ always @(*) begin
         endcase
     end
     if (rev_word) begin
-        global_rdata = REV_VALUE;
+        global_rdata = {16'd0, REV_MAJOR, rev_minor};
     end
 end
 

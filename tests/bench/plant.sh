@@ -127,7 +127,7 @@ for name in "${plants[@]}"; do
   esac
 
   if ! verilator --binary --timing --assert -Wno-fatal --timescale 1ns/1ps -Itb -I"$rtl" --top-module fde_tb \
-      -Mdir "$build/$name/obj" -j 4 tb/fde_tb.sv "$rtl"/*.v tb/models/*.v tests/bench/gate_checks.sv > "$build/$name/verilate.log" 2>&1; then
+      -Mdir "$build/$name/obj" -j 4 tb/fde_tb.sv "$rtl"/*.v tb/models/*.v tests/models/*.v tests/bench/gate_checks.sv > "$build/$name/verilate.log" 2>&1; then
     grep -m 20 '%Error' "$build/$name/verilate.log"
     echo "$name: bench build failed, see $build/$name/verilate.log"
     failed=$((failed + 1))

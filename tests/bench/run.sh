@@ -22,7 +22,7 @@ fi
 
 mkdir -p "$build"
 if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -Itb -I"$rtl" --top-module fde_tb \
-    -Mdir "$build/obj" -j 4 tb/fde_tb.sv "$rtl"/*.v tb/models/*.v tests/bench/gate_checks.sv > "$build/verilate.log" 2>&1; then
+    -Mdir "$build/obj" -j 4 tb/fde_tb.sv "$rtl"/*.v tb/models/*.v tests/models/*.v tests/bench/gate_checks.sv > "$build/verilate.log" 2>&1; then
   grep -m 20 '%Error' "$build/verilate.log"
   echo "bench build failed, see $build/verilate.log"
   exit 1

@@ -9,7 +9,7 @@ module regs_tb;
   // Wait states before the ERROR of a transfer that finds the core in reset
   localparam int CORE_DOWN_WAITS = 6;
   localparam logic [31:0] ID_VALUE = 32'h4644_4501;
-  localparam logic [31:0] REV_VALUE = 32'h0000_0200;
+  localparam logic [31:0] REV_VALUE = 32'h0000_0201;
 
   // Clocks
   // clk_ps sets the core clock's mean period; a slow core clock is a second corner for the

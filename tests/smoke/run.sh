@@ -10,7 +10,7 @@ mkdir -p "$work/dump"
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Irtl -Mdir "$work/obj" \
     --top-module fde_smoke_tb tests/smoke/fde_smoke_tb.sv \
-    $(ls rtl/*.v) tb/models/fakeram7_2048x39.v tb/models/ICGx1_ASAP7_75t_L.v > "$work/build.log"
+    $(ls rtl/*.v) tb/models/fakeram7_2048x39.v tb/models/ICGx1_ASAP7_75t_L.v tests/models/tie_cells.v > "$work/build.log"
 
 args="+case=$case_dir"
 if [ "${DUMP:-0}" = 1 ]; then

@@ -10,7 +10,7 @@ frame=${FRAME:-tests/cases/workload/frame_0}
 mkdir -p "$build"
 {
   echo "+incdir+rtl"
-  ls rtl/*.v tb/models/*.v
+  ls rtl/*.v tb/models/*.v tests/models/*.v
   echo "tests/xcheck/fde_xcheck_tb.sv"
 } > "$build/files.f"
 

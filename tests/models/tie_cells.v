@@ -1,0 +1,17 @@
+// Simulation models of the kit's tie cells, for the project's own testbenches
+
+module TIEHIx1_ASAP7_75t_L (
+    output H
+);
+
+assign H = 1'b1;
+
+endmodule
+
+module TIELOx1_ASAP7_75t_L (
+    output L
+);
+
+assign L = 1'b0;
+
+endmodule
