@@ -21,16 +21,18 @@ LIBS = $(shell echo 'source flow/settings.tcl; puts [concat $$slow_libs $$macro_
 # before it. A checkout may be laid anew over an old build, so timestamps tell nothing.
 key = $(firstword $(shell (echo $(1); cat /dev/null $(2)) | sha256sum | cut -c1-16))
 SYNTH_KEY := $(call key,synth,$(RTL) $(HEADERS) $(SDC) tools/synth.tcl tools/flow.mk flow/settings.tcl)
-FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),flow/floorplan.tcl flow/pdn.tcl)
-PLACE_KEY := $(call key,$(FLOORPLAN_KEY),flow/place.tcl flow/scan.tcl flow/pins_1_1.txt)
+FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),flow/floorplan.tcl flow/pdn.tcl flow/pins_1_1.txt)
+SPARES_KEY := $(call key,$(FLOORPLAN_KEY),flow/spares.tcl flow/sites.tcl)
+PLACE_KEY := $(call key,$(SPARES_KEY),flow/place.tcl flow/scan.tcl flow/sites.tcl)
 CTS_KEY := $(call key,$(PLACE_KEY),flow/cts.tcl scripts/clock_report.tcl)
 ROUTE_KEY := $(call key,$(CTS_KEY),flow/route.tcl)
 ECO_KEY := $(call key,$(ROUTE_KEY),flow/eco.tcl)
 GDS_KEY := $(call key,$(ECO_KEY),scripts/merge_gds.py)
-VIEWS_KEY := $(call key,$(GDS_KEY),flow/views.tcl)
+VIEWS_KEY := $(call key,$(GDS_KEY),flow/views.tcl scripts/verilog_stub.py)
 
 SYNTH_DONE = $(FLOW_DIR)/synth/done.$(SYNTH_KEY)
 FLOORPLAN_DONE = $(FLOW_DIR)/floorplan/done.$(FLOORPLAN_KEY)
+SPARES_DONE = $(FLOW_DIR)/spares/done.$(SPARES_KEY)
 PLACE_DONE = $(FLOW_DIR)/place/done.$(PLACE_KEY)
 CTS_DONE = $(FLOW_DIR)/cts/done.$(CTS_KEY)
 ROUTE_DONE = $(FLOW_DIR)/route/done.$(ROUTE_KEY)
@@ -53,7 +55,7 @@ VIEWS_LOG = $(dir $(VIEWS_SOURCE))views
 # The GDS merge takes its technology, LEFs and cell layouts from the flow settings.
 GDS_INPUTS = $(shell echo 'source flow/settings.tcl; puts "--lyt $$klayout_tech --lef [concat $$tech_lef $$cell_lefs $$macro_lefs] --gds $$cell_gds --allow-empty $$macro_cell"' | tclsh)
 
-.PHONY: ci function checks trial signoff synth floorplan place cts route eco gds views handoff drc reroute early fpcheck fanout equiv image clean
+.PHONY: ci function checks trial signoff synth floorplan spares place cts route eco gds views handoff drc reroute early fpcheck fanout equiv image clean
 
 # continuous integration
 ci: function checks place fanout fpcheck early equiv
@@ -72,6 +74,7 @@ checks:
 	scripts/own_check.sh units tests/units/run.sh
 	scripts/own_check.sh registers tests/regs/run.sh
 	scripts/own_check.sh xcheck tests/xcheck/run.sh
+	scripts/own_check.sh pin_caps tests/handoff/run.sh
 
 # trial synthesis at one lane, for the cell count only
 trial:
@@ -80,6 +83,7 @@ trial:
 
 synth: $(SYNTH_DONE)
 floorplan: $(FLOORPLAN_DONE)
+spares: $(SPARES_DONE)
 place: $(PLACE_DONE)
 cts: $(CTS_DONE)
 route: $(ROUTE_DONE)
@@ -101,7 +105,16 @@ $(FLOORPLAN_DONE): | $(SYNTH_DONE)
 	! grep -E '$(PNR_FAILS)' $(FLOW_DIR)/floorplan/floorplan.log
 	touch $@
 
-$(PLACE_DONE): | $(FLOORPLAN_DONE)
+# spare cells, fixed before placement
+$(SPARES_DONE): | $(FLOORPLAN_DONE)
+	rm -rf $(FLOW_DIR)/spares
+	mkdir -p $(FLOW_DIR)/spares
+	$(PNR) flow/spares.tcl 2>&1 | tee $(FLOW_DIR)/spares/spares.log
+	! grep -E '$(PNR_FAILS)' $(FLOW_DIR)/spares/spares.log
+	cat $(FLOW_DIR)/spares/spares.txt | head -2
+	touch $@
+
+$(PLACE_DONE): | $(SPARES_DONE)
 	rm -rf $(FLOW_DIR)/place
 	mkdir -p $(FLOW_DIR)/place
 	$(PNR) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/place/place.log
@@ -155,6 +168,9 @@ $(VIEWS_DONE): | $(GDS_DONE)
 			$(PNR) flow/views.tcl 2>&1 | tee -a $(VIEWS_LOG)/views.log || exit 1; \
 	done
 	! grep -E '$(PNR_FAILS)' $(VIEWS_LOG)/views.log
+	sed -i '1s|^/\* generated-by: .*\*/$$|/* Written by make views (flow/views.tcl) from the final layout */|' $(HANDOFF_DIR)/*.lib
+	sed -i '1s|^# generated-by: .*$$|# Written by make views (flow/views.tcl) from the final layout|' $(HANDOFF_DIR)/$(DESIGN).lef
+	python3 scripts/verilog_stub.py $(VIEWS_SOURCE)/$(DESIGN)_final.v $(HANDOFF_DIR)/$(DESIGN)_stub.v --top $(DESIGN)
 	cp $(addprefix $(VIEWS_SOURCE)/$(DESIGN)_final.,gds v spef def) $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
 	touch $@

@@ -119,22 +119,34 @@ foreach {slot pattern side} $macro_slots {
 }
 
 # pins
-# Frame and CIR inputs enter the front end at mid height on the west edge; symbols leave
-# east, the AHB port and its clock and reset are north, and the core clock, reset and
-# scan ports south.
-set ports [lmap bterm [$block getBTerms] { $bterm getName }]
-set west_ports [lsearch -all -inline -regexp $ports {^(fr|cir)_}]
-set east_ports [lsearch -all -inline -regexp $ports {^sym_}]
-set north_ports [lsearch -all -inline -regexp $ports {^h}]
-set south_ports [lsearch -all -inline -regexp $ports {^(clk|rst_n|scan_)}]
-
-set middle [expr {$die_height / 2}]
-set half_span [expr {$west_pin_span * $core_height / 2}]
-set_io_pin_constraint -pin_names $west_ports -region [format "left:%.3f-%.3f" [expr {$middle - $half_span}] [expr {$middle + $half_span}]]
-set_io_pin_constraint -pin_names $east_ports -region right:*
-set_io_pin_constraint -pin_names $north_ports -region top:*
-set_io_pin_constraint -pin_names $south_ports -region bottom:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Frame and CIR inputs enter the front end at mid height on the west edge, symbols leave
+# east, the AHB port and its clock and reset are north, and the core clock, reset and scan
+# ports south. The pins keep release 1.1's places, so that the receiver's top does not
+# change: each signal pin takes its layer and rectangle from the list that was written from
+# 1.1's LEF abstract.
+set pin_count 0
+set pin_list [open flow/pins_1_1.txt]
+while {[gets $pin_list line] >= 0} {
+    if {![regexp {^pin (\S+) \S+ (M[0-9]) (\S+) (\S+) (\S+) (\S+)$} $line -> name layer x0 y0 x1 y1]} {
+        continue
+    }
+    if {$name in {VDD VSS}} {
+        continue
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr pin_count
+}
+close $pin_list
+set signal_pins 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL"} {
+        incr signal_pins
+    }
+}
+if {$pin_count != $signal_pins} {
+    error "flow/pins_1_1.txt places $pin_count pins of $signal_pins"
+}
 
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -1,6 +1,8 @@
-# Placement: scan swap, first placement and chains, timing-driven placement, repair
+# Placement: port buffers, scan swap, first placement and chains, timing-driven placement,
+# repair
 
 source flow/settings.tcl
+source flow/sites.tcl
 source flow/scan.tcl
 
 read_lef $tech_lef
@@ -10,7 +12,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib [concat $slow_libs $macro_libs] {
     read_liberty $lib
 }
-read_db $result_dir/floorplan/${design}_floorplan.odb
+read_db $result_dir/spares/${design}_spares.odb
 
 source $platform_dir/setRC.tcl
 # The platform's clock wire estimate is a lower-layer figure; the tree will run on M5.
@@ -18,39 +20,62 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $flow_dont_use
 
+# port buffers
+# Every input but the two clocks drives one buffer and every output is driven by one, each
+# fixed in the free site nearest its pin, so that the pin capacitance and the port paths do
+# not depend on where repair puts the logic. The clocks drive their trees' root buffers.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+sites_load
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk hclk}} {
+        continue
+    }
+    set outer [$bterm getNet]
+    set name [string map {[ _ ] {}} [$bterm getName]]
+
+    # An input that nothing reads (htrans[0]) gets no buffer. The scan inputs gain their loads
+    # only when the chains are stitched.
+    if {[$bterm getIoType] eq "INPUT" && ![llength [$outer getITerms]] && ![string match scan_in* [$bterm getName]]} {
+        puts "ports: [$bterm getName] drives nothing and gets no buffer"
+        continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_input_buffer] "port_in_$name"]
+        set inner [odb::dbNet_create $block "port_in_${name}_out"]
+        set outer_pin A
+        set inner_pin Y
+    } else {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_output_buffer] "port_out_$name"]
+        set inner [odb::dbNet_create $block "port_out_${name}_in"]
+        set outer_pin Y
+        set inner_pin A
+    }
+    foreach iterm [$outer getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    [$buffer findITerm $outer_pin] connect $outer
+    [$buffer findITerm $inner_pin] connect $inner
+
+    set box [$bterm getBBox]
+    set master [$buffer getMaster]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    sites_place $buffer $x $y [expr {round($port_reach * $micron)}]
+    $buffer setDoNotTouch 1
+    lappend port_buffers $buffer
+}
+puts "ports: [llength $port_buffers] port buffers placed"
+
 # scan flops
 scan_swap
 
 # first placement and chains
 global_placement -density $place_density
 scan_stitch $scan_chains $scan_chain_hclk $scan_out_gate
-
-# pins
-# The pins keep release 1.1's places, so that the receiver's top does not change. Each signal
-# pin takes its layer and rectangle from the list that was written from 1.1's LEF abstract.
-set pin_count 0
-set pin_list [open flow/pins_1_1.txt]
-while {[gets $pin_list line] >= 0} {
-    if {![regexp {^pin (\S+) \S+ (M[0-9]) (\S+) (\S+) (\S+) (\S+)$} $line -> name layer x0 y0 x1 y1]} {
-        continue
-    }
-    if {$name in {VDD VSS}} {
-        continue
-    }
-    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
-        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
-    incr pin_count
-}
-close $pin_list
-set signal_pins 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getSigType] eq "SIGNAL"} {
-        incr signal_pins
-    }
-}
-if {$pin_count != $signal_pins} {
-    error "flow/pins_1_1.txt places $pin_count pins of $signal_pins"
-}
 
 # timing-driven placement
 # The constraints are read only now, because the crossing exceptions name register
@@ -132,7 +157,6 @@ puts "clock gates placed:\n[join $gate_report \n]"
 # electrical repair builds its buffer tree, and held low again for timing.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-buffer_ports
 
 # Later timing repair may fold a port's buffer into the logic behind it, which leaves the
 # port driving logic directly, so the nets between the signal ports and their buffers stay as
@@ -182,8 +206,10 @@ foreach macro $macros {
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }
+# The spare flops' clocks are tied low, so they alone are left out.
 with_output_to_variable gaps { check_setup -verbose -unconstrained_endpoints -no_clock }
-if {[string trim $gaps] ne ""} {
+set untimed [lsearch -all -inline -regexp -not [split $gaps \n] {^\s*spare_[0-9]+_flop_0/|^Warning: There (is|are) [0-9]+ (unclocked|unconstrained)|^\s*$}]
+if {[llength $untimed]} {
     puts $gaps
     error "the constraints leave endpoints or clock pins untimed"
 }

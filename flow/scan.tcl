@@ -7,6 +7,7 @@ proc scan_swap {} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set enable [[$block findBTerm scan_en] getNet]
+    set enable [scan_port_net scan_en]
     set swapped 0
     foreach inst [$block getInsts] {
         if {![regexp {^DFF([HL])QNx([0-9])_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> edge size library]} {
@@ -27,6 +28,20 @@ proc scan_swap {} {
         incr swapped
     }
     puts "scan: $swapped flops swapped"
+}
+
+# The net on the logic's side of a port's own buffer.
+proc scan_port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match port_* [$inst getName]]} {
+            set pin [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]
+            return [[$inst findITerm $pin] getNet]
+        }
+    }
+    error "port $name has no buffer of its own"
 }
 
 # The clock port behind a clock pin, through buffers, inverters and clock gates.
@@ -146,13 +161,14 @@ proc scan_order {flops chains} {
 proc scan_stitch {chains hclk_chain gate_cell} {
     set db [ord::get_db]
     set block [ord::get_db_block]
-    set enable [[$block findBTerm scan_en] getNet]
+    set enable [scan_port_net scan_en]
 
     # flops by clock
+    # Spare flops join no chain: their clocks and scan inputs are tied low.
     set flops {clk {} hclk {}}
     set domain [dict create]
     foreach inst [$block getInsts] {
-        if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+        if {![regexp {^SDF} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
             continue
         }
         set port [scan_clock_port [$inst findITerm CLK]]
@@ -224,7 +240,7 @@ proc scan_stitch {chains hclk_chain gate_cell} {
         # whatever SE holds, and the outputs stay low, as in the RTL.
         set previous [odb::dbNet_create $block "scan_in_gated_$chain"]
         set gate [odb::dbInst_create $block [$db findMaster $gate_cell] "scan_in_gate_$chain"]
-        [$gate findITerm A] connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        [$gate findITerm A] connect [scan_port_net "scan_in\[$chain\]"]
         [$gate findITerm B] connect $enable
         [$gate findITerm Y] connect $previous
         foreach inst $order {
@@ -235,7 +251,7 @@ proc scan_stitch {chains hclk_chain gate_cell} {
         }
 
         # The netlist ties the scan output low through a buffer, which the gate replaces.
-        set out [[$block findBTerm "scan_out\[$chain\]"] getNet]
+        set out [scan_port_net "scan_out\[$chain\]"]
         set driver [$out getFirstOutput]
         if {$driver ne "NULL"} {
             if {![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
@@ -250,9 +266,9 @@ proc scan_stitch {chains hclk_chain gate_cell} {
         lappend lengths [llength $order]
     }
 
-    # tie cells left without loads
+    # tie cells left without loads, spares aside
     foreach inst [$block getInsts] {
-        if {![regexp {^TIE} [[$inst getMaster] getName]]} {
+        if {![regexp {^TIE} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
             continue
         }
         foreach iterm [$inst getITerms] {

@@ -80,11 +80,6 @@ set column_shares {west 0.17 pn 0.11 a 0.15 b 0.19 c 0.15 east 0.23}
 # of wide M4 between their obstructions.
 set macro_backspace 0.216
 
-# pins
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
-set west_pin_span 0.40
-
 # taps
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
@@ -99,6 +94,42 @@ set strap_m9 {width 1.6 spacing 1.2 pitch 10.8 offset 4.0}
 # The SRAM grid's halo stays inside the placement halo, so that the first rail beside a macro
 # keeps its vias up to M5; with the full halo those vias were left out along every macro edge.
 set pdn_macro_halo 0.5
+
+# spare cells
+# Each island holds a gate of every kind that a metal-only fix takes, a scan flop, one tie cell
+# of each value, and the tie cells that hold its inputs low.
+set spare_island {
+    inv   INVx2_ASAP7_75t_L   2
+    buf   BUFx2_ASAP7_75t_L   1
+    nand2 NAND2x1_ASAP7_75t_L 2
+    nor2  NOR2x1_ASAP7_75t_L  2
+    and2  AND2x2_ASAP7_75t_L  1
+    or2   OR2x2_ASAP7_75t_L   1
+    aoi21 AOI21x1_ASAP7_75t_L 1
+    oai21 OAI21x1_ASAP7_75t_L 1
+    ao22  AO22x1_ASAP7_75t_L  1
+    xor2  XOR2x2_ASAP7_75t_L  1
+    flop  SDFHx1_ASAP7_75t_L  1
+    tiehi TIEHIx1_ASAP7_75t_L 1
+    tielo TIELOx1_ASAP7_75t_L 1
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_ties 3
+set spare_tie_fanout 12
+set spare_pitch 15.0
+set spare_edge_clearance 9.0
+set spare_column_min 6.0
+set spare_reach 8.0
+set revision_ties {.*rev_minor_tie.*}
+set revision_pitch 1.0
+
+# ports
+# Every input but the clocks drives one buffer, and every output is driven by one, each fixed
+# at its pin before placement, so that the pin capacitance and the port timing do not depend
+# on where timing repair puts the logic.
+set port_input_buffer BUFx4_ASAP7_75t_L
+set port_output_buffer BUFx4_ASAP7_75t_L
+set port_reach 6.0
 
 # scan
 set scan_chains 16
@@ -136,9 +167,10 @@ foreach vt $vt_flavours {
 }
 
 # post-route ECO
-# The repair on the extracted design acts below these slacks. They stay under the margins of
-# the earlier repairs, which aim further for the wires to come.
-array set eco_margins {setup 5 hold 5}
+# The repair on the extracted design acts below these slacks. The release holds setup to +27 ps
+# at SS and hold to +8 ps at FF after the uncertainties, and the sign-off's own extraction
+# reads a few picoseconds either side of the flow's, so the ECO aims a little above both.
+array set eco_margins {setup 30 hold 10}
 
 # layout stream
 # The SRAM has no layout of its own and stays a black box, its pins taken from the LEF.

@@ -344,11 +344,15 @@ if {[catch {
     }
 
     # flops
+    # Spare flops stand apart: their clocks and scan pins are tied, so they are on no chain.
     set scan_flops {}
     set plain_flops {}
+    set spare_flops {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {[regexp {^SDF} $master]} {
+        if {[regexp {^spare_[0-9]+_flop_} [plain_name $inst]]} {
+            lappend spare_flops $inst
+        } elseif {[regexp {^SDF} $master]} {
             lappend scan_flops $inst
         } elseif {[regexp {^DFF} $master] && ![regexp {^DFFASR} $master]} {
             lappend plain_flops $inst
@@ -404,6 +408,8 @@ if {[catch {
     }
     set missing [expr {[llength $scan_flops] - [dict size $on_chain]}]
     report [expr {$missing == 0}] "scan: chain lengths $lengths, $missing scan flops on no chain"
+    set chained_spares [lmap inst $spare_flops { expr {[dict exists $on_chain $inst] ? [plain_name $inst] : [continue]} }]
+    report [expr {![llength $chained_spares]}] "scan: [llength $spare_flops] spare flops, [llength $chained_spares] of them on a chain [lrange $chained_spares 0 4]"
 } message]} {
     puts "ERROR $message"
     exit 2

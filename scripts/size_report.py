@@ -365,6 +365,7 @@ def main():
     parser = argparse.ArgumentParser(description="cells and area of the synthesized netlist by unit")
     parser.add_argument("netlist")
     parser.add_argument("--lib", action="append", help="Liberty file (default: flow/settings.tcl)")
+    parser.add_argument("--layout", help="the final layout's netlist, for the cells that the layout adds by name")
     arguments = parser.parse_args()
 
     library = read_liberty(arguments.lib or default_libraries())
@@ -451,6 +452,27 @@ def main():
     print(table_line(width, "standard cells", f"{logic['cells']:,}", f"{logic['registers']:,}",
                      f"{logic['adders']:,}", f"{swapped_area:,.1f}", "100.0%"))
     print(table_line(width, "SRAM macros", f"{macros['cells']:,}", ".", ".", f"{macros['area']:,.1f}", "."))
+    if arguments.layout:
+        # Spare cells and port buffers are placed by name in the layout, outside synthesis.
+        added = {"spare cells (layout)": Counter(), "port buffers (layout)": Counter()}
+        instance = re.compile(r"^\s*(\w+)\s+\\?(spare_\S+|port_(?:in|out)_\S+)\s*\(")
+        with open(arguments.layout) as handle:
+            for line in handle:
+                match = instance.match(line)
+                if not match:
+                    continue
+                master, name = match.groups()
+                if master not in library:
+                    fail(f"no Liberty cell {master} for {name}")
+                row = added["spare cells (layout)" if name.startswith("spare_") else "port buffers (layout)"]
+                row["cells"] += 1
+                row["registers"] += master.startswith("SDF")
+                row["area"] += library[master]["area"]
+        if not added["spare cells (layout)"]["cells"] or not added["port buffers (layout)"]["cells"]:
+            fail(f"no spare cells or port buffers in {arguments.layout}")
+        for title, row in added.items():
+            print(table_line(width, title, f"{row['cells']:,}", f"{row['registers']:,}", "0",
+                             f"{row['area']:,.1f}", f"{100.0 * row['area'] / swapped_area:.1f}%"))
     print(rule)
     print()
 
