@@ -19,6 +19,8 @@ set budgets {
     {^h(sel|addr|trans|write|size|wdata|ready|rdata|resp)} 1100
     {^scan_}                                            2000
 }
+# Input pin capacitance at both corners, in fF: the first pattern that matches counts.
+set pin_cap_bounds {clk 4.0 hclk 4.0 * 1.5}
 # clocks and asynchronous resets
 set unbudgeted_ports {clk hclk rst_n hresetn}
 set example_ports(func) {fr_valid cir_last hwdata[0] fr_ready sym_i[0] hrdata[0]}
@@ -609,6 +611,14 @@ foreach {slow fast mode} {slow fast func shift_slow shift_fast shift} {
     puts "${label}corners: $compared ports compared, [expr {$compared - [llength $problems]}] faster at FF"
     verdict "liberty ${label}FF faster than SS" $problems
 }
+
+# input pin capacitance against the bounds, in every model
+set status [catch {
+    exec $python scripts/pin_caps.py {*}[lmap {pattern bound} $pin_cap_bounds { string cat --bound= $pattern = $bound }] \
+        {*}[lmap model {slow fast shift_slow shift_fast} { string cat $view_dir/${design}_$model.lib }] 2>@1
+} output]
+puts [join [lsearch -all -inline -regexp [split $output \n] {above their bound|^  |^Traceback|Error}] \n]
+verdict "pin capacitance" [expr {$status ? [list "see the lines above"] : {}}]
 
 # hold at FF, in a session of its own
 set status [catch {

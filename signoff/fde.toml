@@ -75,3 +75,28 @@ reason = "holding registers, written only while request and synchronized acknowl
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "the slave tells a transfer from IDLE and BUSY by htrans[1] alone and serves SEQ like NONSEQ, as every access is a single word"
+
+# Hand-off views as committed for the receiver top, against the ones that make views just built
+[[rebuilt]]
+committed = "views/fde.lef"
+built = "build/handoff/fde.lef"
+
+[[rebuilt]]
+committed = "views/fde_stub.v"
+built = "build/handoff/fde_stub.v"
+
+[[rebuilt]]
+committed = "views/fde_slow.lib"
+built = "build/handoff/fde_slow.lib"
+
+[[rebuilt]]
+committed = "views/fde_fast.lib"
+built = "build/handoff/fde_fast.lib"
+
+[[rebuilt]]
+committed = "views/fde_shift_slow.lib"
+built = "build/handoff/fde_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/fde_shift_fast.lib"
+built = "build/handoff/fde_shift_fast.lib"
