@@ -308,3 +308,83 @@ of these broke the plan. The reviewer reported the faults below.
      - The interface maps REV, and Verification lists the new assertions and plants.
      - :doc:`interface`, specification, Verification. The register unit bench reads REV.
 
+
+Release 2.1: a base for metal-only fixes
+========================================
+
+The plan of release 2.1 (specification, Engineering changes) had the same review. A reviewer
+with no part in it got the requirements and the specification with the plan, and worked cases
+through the first 2.1 layout and 2.0's, looking first at spares that later checks see as loads
+or as unconnected, spare flops and their clocks, tie cells, port buffers under repair, the
+islands' taps and rails, fixes that find no spare in reach, and revision ties. Islands, taps,
+rails, holding ties, revision ties and port buffers held: no spare lay in a halo or blockage,
+every spare and port buffer kept its place and size through routing, and each revision load
+sat 1.7 to 6.3 um from its tie. The reviewer reported the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 6 30 34
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, state
+   * - E1
+     - The plan took a metal fix as the difference of two syntheses. From 2.0 to 2.1, with
+       only the revision ties changed, 117 cell types changed count by 13,566 cells and 102 of
+       87,647 instances kept their cell and nets, and 35% of the cells are kinds with no spare
+       (FA, AO32, OA332). The post-route ECO stage would also add and resize cells.
+     - high
+     - A fix is a hand-written patch to the released netlist in spare kinds only. The metal
+       ECO stage runs no repair and adds, moves or resizes no cell. Equivalence against the
+       fixed RTL's synthesis proves it, LVS compares the layout with the patched netlist.
+     - The trial metal ECO on 2.1 (record r23): ``frozen`` with ``base_layers``, ``equiv``,
+       ``lvs`` and timing.
+   * - E2
+     - "The nearest leaf net of the clk tree" is behind a clock gate for 197 of 204 islands
+       (84 behind an equalizer lane's gate), so an added control register would run only
+       while that unit runs. An ungated leaf is 50 um away at the median, 145 um at worst.
+     - high
+     - The plan names the branch a spare flop joins (that of the fixed unit's registers), the
+       cost of an ungated one, the and2 for a reset and the buffer on D for hold.
+     - Specification, Engineering changes. Not tried on silicon or in a trial: the trial fix
+       uses no spare flop.
+   * - E3
+     - The floorplan check in CI counted the 204 spare flops as scan flops on no chain and
+       failed on the first 2.1 placement.
+     - high
+     - The check counts spare flops apart and fails if any is on a chain.
+     - ``make fpcheck``: "204 spare flops, 0 of them on a chain", all targets met.
+   * - E4
+     - "A 21 um connection adds a few picoseconds" left out the way back and the x1 gate's
+       load: up to 43 um and about 40 ps. A fix of several gates of one kind reaches further
+       (42 um for the fourth), and a bus-wide fix (an 18-bit mux) needs islands 64 um away.
+     - medium
+     - The plan budgets the round trip and the load, and bounds a metal fix at four gates of
+       one kind on paths with that slack.
+     - ``scripts/spare_report.py`` reports the first to fourth nearest island for every kind.
+   * - E5
+     - The plan said the tree builder puts the clock roots at the pins. The ``hclk`` root was
+       11.9 um away in 2.0 and the ``clk`` root 6.9 um in the first 2.1 layout; the bound of
+       4.0 fF leaves about 13 um of wire at FF.
+     - medium
+     - The plan gives the roots' real placement and holds the clocks' bound at both corners.
+     - ``make handoff``: pin capacitance in all four models (record r22).
+   * - E6
+     - ``htrans[0]``, which nothing reads, got a port buffer that drove nothing.
+     - low
+     - An input that nothing reads gets no buffer.
+     - Placement log: "htrans[0] drives nothing and gets no buffer" (record r22).
+   * - E7
+     - The interface still gave REV as 0x0000_0200.
+     - low
+     - :doc:`interface` gives 0x0000_0201 and how a metal fix changes the minor byte.
+     - The register unit bench reads 0x0000_0201 and passes.
+   * - E8
+     - Islands are placed by geometry: 16 islands were the nearest of no cell in the first 2.1
+       layout, while the densest serve about 1,000 cells each.
+     - low
+     - None: the islands keep an even reach, so that a fix finds spares where the placer may
+       put logic in a later layout. The plan gives the count.
+     - ``scripts/spare_report.py`` prints the cells that each island serves.

@@ -887,6 +887,154 @@ the end of a row segment east of C1, 9.5 um of rail from the next M5 pair, which
 8.6 of the 17.4 mV. The rail-end pairs took the drop of that layout's cells and power to 1.60%
 (record r12). The drop of the final layout is in ``runs/``.
 
+Engineering changes
+===================
+
+A fix found after tape-out should change metal and vias alone, so that the base layers of the
+block can be reused. Release 2.1 therefore carries spare cells in islands over the whole core,
+a buffer of its own at every port, and a minor revision that metal alone can change. The plan
+below was sized on release 2.0's netlist and layout (record r21), and ``flow/spares.tcl`` and
+``flow/place.tcl`` build it.
+
+Spare islands
+-------------
+
+Each island holds one cell of each kind that a small fix takes, and the tie cells that hold
+their inputs. All are LVT (``_L``) cells, so that the spares add leakage at the LVT rate and only
+raise the cell count that the SLVT share is taken of.
+
+============  ====================  =====  =================================================
+kind          cell                  count  fixes it serves
+============  ====================  =====  =================================================
+inv           INVx2                 2      an inverted term, a polarity change, a mux select
+buf           BUFx2                 1      a delay on a hold path, a split load
+nand2, nor2   NAND2x1, NOR2x1       2, 2   an added term on an enable, select or valid
+and2, or2     AND2x2, OR2x2         1, 1   a gate on a strobe, a forced bit
+aoi21, oai21  AOI21x1, OAI21x1      1, 1   a term added to a two-input condition
+ao22          AO22x1                1      a mux on a data bit (with one inv)
+xor2          XOR2x2                1      a conditional inversion, a compare bit
+flop          SDFHx1                1      a register added to a control path
+tiehi, tielo  TIEHIx1, TIELOx1      1, 1   a constant changed
+(holding)     TIELOx1               3      none: each holds up to 11 spare inputs low
+============  ====================  =====  =================================================
+
+A changed reset value takes one gate on the register's D input, since every register resets
+synchronously: an or2 (with the reset term) sets a bit, an and2 with an inv clears it. An island
+is 19 cells and 1.82 um2, and ``flow/sites.tcl`` packs it into the free sites nearest its centre,
+so every cell lies within 0.9 um of it.
+
+Islands stand on a 15 um pitch. Each row band holds two lines of them, a quarter and three
+quarters of the way across the band, the lines staggered by half a pitch. Inside the macro band,
+every stretch of rows between two macros, outside their halos and the pin-edge soft blockages,
+holds one column of islands for each 15 um of its width, with one island every 15 um up the
+column. That gives two columns in the west column and in store B's channel, three in the east
+column, and one in each of the PN, A and C channels. No island lies in a halo, a pin room or a
+channel mouth, because the sites are taken from the rows and the soft blockages are counted as
+occupied. On 2.0's floorplan and cells this gives:
+
+==============================================  ==========================
+islands                                         204 (94 in the row bands,
+                                                110 in 10 columns)
+spare cells, with the holding ties              3,876 in islands, 8 beside
+                                                the revision ties
+spare area                                      372 um2, 2.3% of 2.0's
+                                                16,365 um2 of standard cells
+largest distance from any standard cell to      21.4 um (Manhattan), the
+the nearest island holding each kind            same for every kind
+largest fanout of a holding tie                 11 inputs (bound 12)
+==============================================  ==========================
+
+``scripts/spare_report.py`` gives these figures for any layout, and for the cells of another
+layout with ``--cells``. A fix that needs k gates of one kind finds the last of them within
+21.4, 27.5, 35.0 and 42.7 um for k = 1 to 4 (half that k for the kinds that an island holds
+twice). Inserting a gate means a wire out to the island and back, up to about 43 um or 7.5 fF,
+and an x1 spare that drives it takes about 40 ps more than a gate beside its loads (NAND2x1 at
+SS, 23 ps at 2 fF against 64 ps at 10 fF). A metal fix is therefore meant for control paths
+with that much slack, with no more than four gates of one kind. A fix that needs more, such as
+a mux on every bit of a bus or a new reset value of a whole register, needs new base layers.
+Ten islands in the west and east columns, where the placer put almost no logic, are the
+nearest island of no cell in 2.0's layout. They stay, so that a fix that moves logic there
+still finds spares.
+
+How spares sit in the base
+--------------------------
+
+- Every spare input, the flop's clock, D, SI and SE among them, is tied low through the
+  island's own holding ties, at most 12 inputs to one tie. No input floats, and no tie drives a
+  long wire. The spare tiehi and tielo have no load until a fix uses them.
+- The spare flop is on no clock tree and in no scan chain, because its clock and scan pins are
+  tied. A fix that uses it connects its clock to a leaf net of the branch that the fixed unit's
+  registers use, most often the net behind that unit's clock gate, which takes one more sink of
+  0.5 fF. Most islands' nearest leaf is behind a gate (an equalizer lane's in 84 of 204), and an
+  ungated ``clk`` leaf is 50 um away at the median and 145 um at worst, so a register that
+  must run in every cycle costs a long clock wire. The flop has no reset, so a reset takes an
+  and2 on D. At FF its clock to QN is 33 ps against up to 28 ps of skew, so a direct path from a
+  neighbouring flop takes the island's buffer on D. A fix may stitch the flop into its strip's
+  chain in metal (SI from the nearest chain flop's QN, SE from ``scan_en``); otherwise it is not
+  scanned, which costs its few faults of coverage. The floorplan check counts the spare flops
+  and fails if any is on a chain.
+- Spares are placed before global placement as fixed cells with ``dont_touch``. The placer and
+  the detailed placer place around them, and repair neither resizes, removes nor uses them. Tie
+  repair passes over ``dont_touch`` ties, so the holding ties keep their loads.
+- Scan stitching leaves out flops named ``spare_*`` and never removes a ``dont_touch`` tie.
+- Every spare output is unconnected, so equivalence sees no spare as part of any logic cone.
+  The spares are in the netlist that the layout writes, so LVS compares them as any other cell.
+  Their inputs never switch, so they add leakage alone to the power.
+- The placement stage's check for untimed pins passes over the spare flops' clock pins and no
+  other.
+
+Port buffers
+------------
+
+Every input but the two clocks drives exactly one ``BUFx4_ASAP7_75t_L`` (0.53 fF at SS), and
+every output is driven by one, each placed in the free site nearest its pin and fixed before
+global placement (``port_in_*`` and ``port_out_*``). ``htrans[0]``, which the slave never reads,
+drives nothing and gets no buffer. The nets between the pins and these buffers are
+``dont_touch``, and the buffers are fixed and ``dont_touch``, so repair may buffer the logic
+behind them but can neither move, bypass, resize nor clone them. ``clk`` and ``hclk`` drive the
+root buffers of their trees (``BUFx24_ASAP7_75t_SL``, 2.35 fF at SS and 2.84 fF at FF), which
+the tree builder places near the pin but not at it: 11.9 um from the ``hclk`` pin in 2.0. The
+clocks' bound leaves room for about 13 um of wire at FF.
+
+In 2.0, timing repair put some inputs' first buffers up to 110 um inside the edge, and
+``fr_seq`` reached 25.46 fF. The bounds of 2.1 at SS are:
+
+=================  =========  ===================================
+inputs             bound, fF  2.0 (record r21), fF
+=================  =========  ===================================
+``clk``, ``hclk``  4.0        2.63, 3.41
+every other input  1.5        0.68 to 25.46
+=================  =========  ===================================
+
+The bounds hold at both corners, and ``make handoff`` fails on any input above its bound in any
+of the four timing models.
+
+Minor revision
+--------------
+
+REV's low byte is the minor revision. Each of its bits comes from a tie cell of its own
+(``fde_tie`` in ``fde_regs``), which synthesis keeps as ``dont_touch`` and repair leaves
+alone. The eight ties stand fixed in a line in the north row band, in line with the ``hrdata``
+pins, each with a spare tie of the other value (``spare_revision_<bit>``) in the row above. A
+metal-only fix moves a bit's load from its tie to the spare beside it, so 2.1 reads 0x0000_0201
+and its first metal fix can read 0x0000_0202.
+
+How a metal fix is made
+-----------------------
+
+A second synthesis of the whole RTL differs from the released netlist almost everywhere (from
+2.0 to 2.1, with eight tie cells changed, only 102 of 87,647 instances kept their cell and nets),
+and it uses cells that have no spares, such as full adders and AO32. The fix is therefore
+written by hand as a patch to the released netlist: a short list of gates of the spare kinds,
+with the nets that they take and the pins that they drive, and of pins that move from one net
+to another. The ECO stage maps each gate onto the nearest free spare of its kind, moves the
+pins, reroutes only the touched nets on the routed database, and writes the layout. It adds,
+removes, moves and resizes no cell, and it runs no repair: timing can be mended only by
+rewiring spares. Its sign-off configuration holds ``base_layers``, ``pins``, ``pin_order`` and
+``outline`` to the release's layout in ``[frozen]``, proves the patched layout's netlist equal
+to a synthesis of the fixed RTL register by register (equivalence does not ask for the same
+structure), and runs LVS of the layout against the patched netlist.
+
 Verification
 ============
 
@@ -972,3 +1120,17 @@ four changes any output port in any cycle:
 With each of the first three mutants on, all eleven bench runs of 1.1, with ``scan_en`` low and
 again with it held high, gave the same value on every output in every ``clk`` and ``hclk`` cycle
 as the design without it (record r16).
+
+The sign-off's ``equiv`` check proves the routed netlist equal to the synthesized one at every
+compare point. Its ``rtl`` check, which compares the routed netlist with the RTL, leaves about
+1,700 of 60,480 points undecided (1,712 in records r20 and r21) and rests them on its 64 random
+runs of 20,000 cycles. Three are rail bits of ``u_padding``, and the rest are the multiplier
+pipeline registers of both lanes: the kernel's ``product_high``, ``product_low`` and
+``accumulator`` bits (604) and the equalizer's ``multiply_*`` digits and products and
+``scale_*`` partial products. Each of these registers takes a product or a partial product as
+its next state. The RTL writes a plain multiplication, synthesis builds it as a tree of full
+adders of its own choosing, and a proof that two differently built multipliers of 14 to 19 bits
+agree is beyond the check's solver in its time. The project's own equivalence run
+(``make equiv``, in CI) proves the placed netlist equal to the RTL at every point, using the
+synthesis stages as hints, which carry the proof across the multiplier's rewrite. The sign-off's
+``equiv`` check then carries it from synthesis to the routed layout.

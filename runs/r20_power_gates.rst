@@ -149,7 +149,12 @@ Not checked here
 ================
 
 - The kit's whole DRC deck ran on r21's layout, not on this one.
-- Equivalence rests on random simulation for 1,712 of 60,480 compare points
-  (``u_padding`` rails), as the sign-off's note says.
+- Equivalence with the RTL rests on random simulation for 1,712 of 60,480 compare points, as
+  the sign-off's note says. An earlier version of this record named ``u_padding``'s rails as
+  those points, which was wrong: the check's ``points.txt`` lists only three rail bits. The
+  rest are the multiplier pipeline registers of both lanes, the kernel's ``product_high``,
+  ``product_low`` and ``accumulator`` bits and the equalizer's ``multiply_*`` digits and
+  ``scale_*`` partial products. The specification's Verification section says why they are
+  not proved.
 - In this layout some inputs had up to 25 fF of pin capacitance (``cir_q[5]``), where repair
   left the first buffer about 110 um from the pin. Record r21 gives the release's figures.
