@@ -147,6 +147,7 @@ $(ECO_DONE): | $(ROUTE_DONE)
 	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$(FLOW_DIR)/eco/$(DESIGN)_final.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) scripts/layout_image.tcl
 	python3 scripts/gates_image.py $(FINAL_DEF) $(FLOW_DIR)/eco/$(DESIGN)_gates.png
+	python3 scripts/spares_image.py $(FINAL_DEF) $(FLOW_DIR)/eco/$(DESIGN)_spares.png
 	touch $@
 
 $(GDS_DONE): | $(ECO_DONE)
