@@ -567,55 +567,60 @@ and resized cells move, and only their nets are routed again.
 Size
 ====
 
-The RTL of release 2.0 synthesizes to 89,191 cells (record r20): 89,182 standard cells, 19,963
+The RTL of release 2.1 synthesizes to 89,329 cells (record r22): 89,320 standard cells, 19,975
 of them registers, and the nine macros. ``scripts/size_report.py`` splits that netlist by unit, reading
-the SS Liberty files named in ``flow/settings.tcl``::
+the SS Liberty files named in ``flow/settings.tcl``, and with ``--layout`` it adds the cells
+that the layout places by name, the spare cells and the port buffers::
 
-    python3 scripts/size_report.py build/flow/synth/fde_synth.v
+    python3 scripts/size_report.py build/flow/synth/fde_synth.v --layout build/flow/eco/fde_final.v
 
 The netlist is flat, and only registers, macros and clock gates keep their hierarchical names
 (``u_xform.lanes[1].present.u_kernel.out_data[10]``, for example). Each gate is therefore
-counted with the unit that takes most of its loads. Only 518 gates (29 um2) have loads in more
+counted with the unit that takes most of its loads. Only 531 gates (29 um2) have loads in more
 than one unit, which bounds the error of the split. The clock gates' row holds the 15 ICGs,
 those inside the store wrappers and the equalizer lanes too, and the logic that only their
 enables read. The register copies are the flops that the
 RTL writes only as copies of another register, to cut its loads (record r07). Of each copied
 register, every flop beyond the first with the same D is counted in that row and not with its
 unit. The scan row is the area that the swap to SDFH at the start of placement adds (0.073 um2
-for each of 19,961 flops), and the swap adds no cells. The top level holds the core reset's
+for each of 19,973 flops), and the swap adds no cells. The top level holds the core reset's
 synchronizer and registers, the tie cells and the buffers that hold ``scan_out`` low until the
-chains are stitched. Areas are the Liberty areas, which give a macro 3,353.9 um2 against its
+chains are stitched. The revision's eight tie cells are counted with the register file. Areas are the Liberty areas, which give a macro 3,353.9 um2 against its
 LEF outline of 3,387.0 um2.
 
 =========================  ======  =========  ===========  =========  ======
 unit                        cells  registers  full adders   area um2   share
 =========================  ======  =========  ===========  =========  ======
-front end                   3,022        986           77      484.7    3.3%
-kernel, lane 0             11,976      1,747        2,071    1,670.0   11.2%
-kernel, lane 1             11,957      1,747        2,085    1,667.2   11.2%
-equalizer, lane 0          16,912      3,892        3,103    2,527.7   17.0%
-equalizer, lane 1          16,854      3,892        3,125    2,521.8   17.0%
-slicer, lane 0                355         48           16       46.6    0.3%
-slicer, lane 1                354         48           16       46.6    0.3%
-transform control           4,639      1,334           58      726.5    4.9%
-padding rebuild            16,274      2,617        1,672    2,369.2   15.9%
-sequencer                     597        142            0       85.4    0.6%
-output                        517        201            0       85.8    0.6%
-AHB slave and bridge          718        147            0       99.5    0.7%
-register file               1,536        390            0      211.2    1.4%
-register copies             2,768      2,768            0      807.2    5.4%
-clock gates                    76          0            0        9.2    0.1%
+front end                   2,984        986           76      482.5    3.2%
+kernel, lane 0             12,004      1,751        2,093    1,670.7   11.2%
+kernel, lane 1             11,985      1,751        2,092    1,671.3   11.2%
+equalizer, lane 0          16,922      3,892        3,116    2,527.1   17.0%
+equalizer, lane 1          16,930      3,892        3,111    2,528.4   17.0%
+slicer, lane 0                366         48           16       47.2    0.3%
+slicer, lane 1                355         48           15       46.6    0.3%
+transform control           4,608      1,334           66      725.3    4.9%
+padding rebuild            16,281      2,617        1,681    2,371.3   15.9%
+sequencer                     609        142            0       86.1    0.6%
+output                        516        201            0       85.7    0.6%
+AHB slave and bridge          741        147            0      101.0    0.7%
+register file               1,545        390            0      211.1    1.4%
+register copies             2,772      2,772            0      808.3    5.4%
+clock gates                    75          0            0        9.2    0.1%
 store request merge           605          0            0       55.1    0.4%
 top level                      22          4            0        2.4    0.0%
-scan swap (flops to SDFH)       0          .            .    1,455.2    9.8%
-standard cells             89,182     19,963       12,223   14,871.4  100.0%
+scan swap (flops to SDFH)       0          .            .    1,456.0    9.8%
+=========================  ======  =========  ===========  =========  ======
+standard cells             89,320     19,975       12,266   14,885.6  100.0%
 SRAM macros                     9          .            .   30,184.7       .
+spare cells (layout)        3,884        204            0      372.1    2.5%
+port buffers (layout)         246          0            0       25.1    0.2%
 =========================  ======  =========  ===========  =========  ======
 
-The share is of the standard cells' area after the scan swap. One lane costs 31,163 cells and
-5,279 um2 after the swap, about 35% of the standard cells. That is lane 1's kernel, equalizer
-and slicer, its own registers in the transform control and its copies, and lane 0 costs 139
-cells more. A build with one lane would save this, but it needs about 148,000 cycles to the
+The share is of the standard cells' area after the scan swap. The spare and port-buffer rows
+come from the final layout's netlist (Engineering changes), and their share is of the same
+area. One lane costs 31,267 cells and 5,290 um2 after the swap, about 35% of the standard cells.
+That is lane 1's kernel, equalizer and slicer, its own registers in the transform control and
+its copies, and lane 0 costs 77 cells more. A build with one lane would save this, but it needs about 148,000 cycles to the
 first symbol (r01) and cannot meet the 96,000-cycle latency, so both lanes stay.
 
 The requirements estimated about 50,000 placed cells. That is roughly one lane without the
