@@ -100,3 +100,137 @@ built = "build/handoff/fde_shift_slow.lib"
 [[rebuilt]]
 committed = "views/fde_shift_fast.lib"
 built = "build/handoff/fde_shift_fast.lib"
+
+# Planted faults and the one bench case that catches each
+[[fault]]
+name = "latency"
+patch = "tests/faults/latency.patch"
+command = "tests/faults/run.sh latency"
+says = "first symbol 96001 cycles after its first beat"
+release = true
+
+[[fault]]
+name = "gap"
+patch = "tests/faults/gap.patch"
+command = "tests/faults/run.sh gap"
+says = "sym_valid fell after"
+release = true
+
+[[fault]]
+name = "request"
+patch = "tests/faults/request.patch"
+command = "tests/faults/run.sh request"
+says = "Assertion failed in fde_tb.dut.u_xform:"
+release = true
+
+[[fault]]
+name = "gate"
+patch = "tests/faults/gate.patch"
+command = "tests/faults/run.sh gate"
+says = "Assertion failed in fde_tb.dut.output_gate_check"
+release = true
+
+[[fault]]
+name = "tail"
+patch = "tests/faults/tail.patch"
+command = "tests/faults/run.sh tail"
+says = "Assertion failed in fde_tb.dut.u_seq.xform_request_rest"
+release = true
+
+[[fault]]
+name = "settings"
+patch = "tests/faults/settings.patch"
+command = "tests/faults/run.sh settings"
+says = "Assertion failed in fde_tb.dut.u_xform.kernel_settings_check"
+release = true
+
+[[fault]]
+name = "bench_floor_upper"
+patch = "tests/faults/bench_floor_upper.patch"
+command = "tests/faults/run.sh bench_floor_upper"
+says = "frame 3 symbol"
+release = true
+
+[[fault]]
+name = "bench_floor_lower"
+patch = "tests/faults/bench_floor_lower.patch"
+command = "tests/faults/run.sh bench_floor_lower"
+says = "frame 3 symbol"
+release = true
+
+[[fault]]
+name = "mmse_gate_early"
+patch = "tests/faults/mmse_gate_early.patch"
+command = "tests/faults/run.sh mmse_gate_early"
+says = "present.mmse_gate_occupancy"
+release = true
+
+[[fault]]
+name = "mmse_gate_result"
+patch = "tests/faults/mmse_gate_result.patch"
+command = "tests/faults/run.sh mmse_gate_result"
+says = "frame 0 symbol 0:"
+release = true
+
+[[fault]]
+name = "mmse_gate_late"
+patch = "tests/faults/mmse_gate_late.patch"
+command = "tests/faults/run.sh mmse_gate_late"
+says = "frame 0 symbol 0:"
+release = true
+
+[[fault]]
+name = "macro_gate_open"
+patch = "tests/faults/macro_gate_open.patch"
+command = "tests/faults/run.sh macro_gate_open"
+says = "macro_gate_edges: macro clock edge 1, request 0"
+release = true
+
+[[fault]]
+name = "macro_gate_write"
+patch = "tests/faults/macro_gate_write.patch"
+command = "tests/faults/run.sh macro_gate_write"
+says = "macro clock edge 0, request 1"
+release = true
+
+[[fault]]
+name = "macro_gate_reset"
+patch = "tests/faults/macro_gate_reset.patch"
+command = "tests/faults/run.sh macro_gate_reset"
+says = "macro clock edge 0, request 1"
+release = true
+
+[[fault]]
+name = "xform_positive"
+patch = "tests/faults/xform_positive.patch"
+command = "tests/faults/run.sh xform_positive"
+says = "no output at +131071"
+release = true
+
+[[fault]]
+name = "xform_negative"
+patch = "tests/faults/xform_negative.patch"
+command = "tests/faults/run.sh xform_negative"
+says = "no output at -131072"
+release = true
+
+[[fault]]
+name = "xform_floor_upper"
+patch = "tests/faults/xform_floor_upper.patch"
+command = "tests/faults/run.sh xform_floor_upper"
+says = "cleared, the model keeps it"
+release = true
+
+[[fault]]
+name = "xform_floor_lower"
+patch = "tests/faults/xform_floor_lower.patch"
+command = "tests/faults/run.sh xform_floor_lower"
+says = "kept, the model clears it"
+release = true
+
+[[fault]]
+name = "xform_floor_mask"
+patch = "tests/faults/xform_floor_mask.patch"
+command = "tests/faults/run.sh xform_floor_mask"
+says = "ifft_window_floor3 tap"
+release = true
