@@ -1080,9 +1080,44 @@ as in release 1.1, ``macro_gate_write`` stops a macro's clock in its write cycle
 ``macro_gate_reset`` keeps a macro's gate closed in reset.
 
 ``tests/bench/gate_checks.sv`` is bound into the RTL of the project's own bench builds
-(``tests/bench/run.sh`` and ``plant.sh``, not the sign-off's). It checks that each macro's
-clock has an edge exactly when its chip enable, the core reset or ``scan_en`` was high before
-it, and ``macro_gate_reset``, a macro gate that stays closed in reset, fails it.
+(``tests/bench/run.sh``, ``plant.sh`` and ``tests/faults/run.sh``, not the sign-off's bench
+check). It checks that each macro's clock has an edge exactly when its chip enable, the core
+reset or ``scan_en`` was high before it, and ``macro_gate_reset``, a macro gate that stays
+closed in reset, fails it.
+
+The plants of ``tests/bench/plant.sh`` and ``tests/xform/plant.sh`` are kept as patches of the
+RTL in ``tests/faults``, which ``make_patches.sh`` writes from their edits, and both scripts
+apply them to their copies. Every release run of the sign-off also plants each patch in a copy
+of the project and runs ``tests/faults/run.sh`` with the fault's name. The script builds the
+top bench or the transform engine's bench from the copy's RTL and runs the one case that
+catches the fault. The case must pass on a clean copy and fail on the planted one as the table
+gives, and on the transform engine's bench the store comparison must fail as well. A fault has
+its plant's name, but the top bench's floor plants take a ``bench_`` prefix and every plant of
+the transform engine's bench an ``xform_`` prefix.
+
+=================  =================  ==================  ==============================================
+fault              file               case                caught by
+=================  =================  ==================  ==============================================
+latency            fde_seq.v          registers           first symbol 96001 cycles after its first beat
+gap                fde_output.v       registers           sym_valid fell after 997 symbols
+request            fde_xform.v        registers           the unnamed request assertion of fde_xform
+gate               fde.v              registers           ``output_gate_check``
+tail               fde_seq_tail.v     registers           ``xform_request_rest``
+settings           fde_xform.v        registers           ``kernel_settings_check``
+bench_floor_upper  fde_xform_floor.v  floor               a wrong symbol in frame 3
+bench_floor_lower  fde_xform_floor.v  floor               a wrong symbol in frame 3
+mmse_gate_early    fde_xform.v        workload            ``mmse_gate_occupancy``
+mmse_gate_result   fde_xform.v        workload            a wrong first symbol in frame 0
+mmse_gate_late     fde_xform.v        workload            a wrong first symbol in frame 0
+macro_gate_open    fde_sram.v         workload            ``macro_gate_edges``, edge with no request
+macro_gate_write   fde_sram.v         workload            ``macro_gate_edges``, request with no edge
+macro_gate_reset   fde_sram.v         resets              ``macro_gate_edges``, request with no edge
+xform_positive     fde_kernel.v       kernel_saturation   no kernel output at +131071
+xform_negative     fde_kernel.v       kernel_saturation   no kernel output at -131072
+xform_floor_upper  fde_xform_floor.v  ifft_window_floor   a tap at +128 cleared
+xform_floor_lower  fde_xform_floor.v  ifft_window_floor   a tap at -128 kept
+xform_floor_mask   fde_xform_floor.v  ifft_window_floor3  a tap cleared or kept against the model
+=================  =================  ==================  ==============================================
 
 The sign-off's mutant check simulates the design as it rebuilds it, without assertions, and
 five of its mutants survive in 2.0 (record r20). The last two are new in 2.0. None of the first
