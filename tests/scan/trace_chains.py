@@ -11,6 +11,9 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\
 CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
 
 
+SPARE_FLOP = re.compile(r"spare_\d+_flop_\d+$")
+
+
 def parse_netlist(path):
     with open(path) as handle:
         text = handle.read()
@@ -182,13 +185,24 @@ def main():
             rows.append((chain, len(flops), parity, expected))
         orders.append(flops)
 
-    # every scan flop on a chain, every scan and test enable on scan_en
-    scan_flops = [inst for inst, cell in cells.items() if is_scan_flop(cell)]
+    # Spare flops stand apart: their clock, D, SI and SE are tied low and they are on no chain.
+    spares = [inst for inst, cell in cells.items() if is_scan_flop(cell) and SPARE_FLOP.match(inst)]
+    for inst in spares:
+        if inst in on_chain:
+            faults.append(f"spare flop {inst} is on chain {on_chain[inst]}")
+        for pin in ("CLK", "D", "SI", "SE"):
+            source = driver.get(pins[inst].get(pin), ("", ""))
+            if not cells.get(source[0], "").startswith("TIELO"):
+                faults.append(f"spare flop {inst} has {pin} on {pins[inst].get(pin)}, not on a tie cell")
+
+    # every other scan flop on a chain, every scan and test enable on scan_en
+    scan_flops = [inst for inst, cell in cells.items() if is_scan_flop(cell) and inst not in spares]
     missing = [inst for inst in scan_flops if inst not in on_chain]
     if missing:
         faults.append(f"{len(missing)} scan flops not reached from a scan_in, such as {missing[0]}")
     for kind, prefix in (("scan flops", "SDF"), ("clock gates", "ICG")):
-        loose = [inst for inst, cell in cells.items() if cell.startswith(prefix) and pins[inst].get("SE") not in enabled]
+        loose = [inst for inst, cell in cells.items()
+                 if cell.startswith(prefix) and inst not in spares and pins[inst].get("SE") not in enabled]
         if loose:
             faults.append(f"{len(loose)} {kind} with SE off scan_en, such as {loose[0]}")
     unscanned = sorted(inst for inst, cell in cells.items() if is_flop(cell) and not is_scan_flop(cell))
@@ -211,7 +225,7 @@ def main():
             print(f"{chain:>5} {domain:>5} {'broken':>6} {'-':>6}")
         else:
             print(f"{chain:>5} {domain:>5} {length:>6} {parity:>6}")
-    print(f"scan flops: {len(scan_flops)}, on chains: {len(on_chain)}")
+    print(f"scan flops: {len(scan_flops)}, on chains: {len(on_chain)}; spare flops, tied and on no chain: {len(spares)}")
     print(f"flops without scan: {len(unscanned)}")
     for inst in unscanned:
         print(f"  {inst}")
