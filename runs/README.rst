@@ -4,10 +4,10 @@ Runs
 
 One row for each run that decided something; the record named in the first column gives the
 cause, the fix and the report lines. In the placed runs (r02, r07), WNS and hold are at SS with
-ideal clocks; in r04, r10, r11, r14, r20 and r21 they are the sign-off's worst setup slack (func, SS) and worst hold
+ideal clocks; in r04, r10, r11, r14 and r20 to r22 they are the sign-off's worst setup slack (func, SS) and worst hold
 slack (any mode and corner) on the extracted layout; r16 is release 1.1's ECO layout.
-``signoff.csv`` holds the figures of the whole sign-off of r20 (``fde``) and those of r16
-(``fde_eco1``), written by the sign-off command's ``--record``. Cells from r04 on exclude
+``signoff.csv`` holds the figures of the whole sign-off of r22, written by the sign-off
+command's ``--record``; the rows of release 1.1's ECO configuration went with it. Cells from r04 on exclude
 taps and fill.
 
 ======  ===================  ===========  ========  ========  ========  ==========  =====  ===========
@@ -35,6 +35,7 @@ r18     release 1.1          100,739      +27.1     0         +9.6      0       
 r19     power of 1.1         .            .         .         .         .           .      .
 r20     2.0 sign-off         103,664      +38.8     0         +9.3      0           0      46,839
 r21     release 2.0          103,010      +36.0     0         +8.7      0           0      46,847
+r22     2.1 sign-off         107,257      +34.2     0         +12.1     0           0      47,214
 ======  ===================  ===========  ========  ========  ========  ==========  =====  ===========
 
 Areas include the nine macros (30,483 um2). A dot marks a figure that the stage does not give.
