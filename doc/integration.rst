@@ -7,12 +7,14 @@ between the synchronizer and the PN correlator on its west side and the deinterl
 east side, and firmware reaches it over AHB-Lite from the north. It runs on the core clock
 ``clk`` (882 ps) and the fabric clock ``hclk`` (2.5 ns), as described in :doc:`specification`
 (Clocks and resets). What the block does at its ports is specified in :doc:`interface`.
-Release 2.0 is a new layout from the RTL with 1.1's function, pins, outline and floorplan, and
-with clock gates on the nine macros and the two equalizer lanes, which bring the block's power
-from 99.35 to 62.22 mW (record r21). Software tells it from 1.x by the REV register
+Release 2.1 is a new layout from the RTL with the function, clock, latency, pins and outline of
+2.0, which gated the clocks of the nine macros and the two equalizer lanes. It adds what a base
+for metal-only fixes needs: islands of spare cells over the whole core, a buffer fixed at every
+port, and a minor revision held in tie cells (Spare cells and metal-only fixes, below).
+Software tells the releases apart by the REV register, which reads 0x0000_0201 in 2.1
 (:doc:`interface`). ``make handoff`` holds its LEF pins to release 1.1's, so the receiver's top
-needs no change. Releases 1.0 and 1.1 rebuild at their own commits (README, Releases). The
-figures below are from the 2.0 layout unless they name another record.
+needs no change. Releases 1.0, 1.1 and 2.0 rebuild at their own commits (README, Releases). The
+figures below are from the 2.1 layout (record r22) unless they name another record.
 
 Views
 =====
@@ -21,9 +23,11 @@ Views
 synthesis, floorplan, placement, clock tree, routing and the post-route ECO, merges the GDS,
 and then writes the abstract, the constraints of both modes and a timing model for each mode
 and corner from the ECO's database. ``make signoff`` runs the whole sign-off on the same
-results, and ``make handoff`` reads every view back as the top would and compares the LEF's
-pins with release 1.1's list (``tests/cases/lef_pins``). Nothing under ``build/`` is
-committed. The views of another final layout, such as an ECO's, are written and checked by
+results, and ``make handoff`` reads every view back as the top would, compares the LEF's pins
+with release 1.1's list (``flow/pins_1_1.txt``) and holds every input's pin capacitance to its
+bound. The abstract, the four timing models and a Verilog stub of the ports are also committed
+in ``views/``, and the sign-off fails if they differ from the ones just built. Nothing under
+``build/`` is committed. The views of another final layout, such as an ECO's, are written and checked by
 ``make views handoff VIEWS_SOURCE=DIR HANDOFF_DIR=DIR``, where ``DIR`` holds ``fde_final.odb``
 with its DEF, netlist, SPEF and GDS.
 
@@ -85,55 +89,57 @@ The pins are placed on all four edges, as the specification lists them (Floorpla
 and impulse-response ports are on the west edge at mid height, symbols on the east edge, the
 AHB-Lite port with ``hclk`` and ``hresetn`` on the north edge, and ``clk``, ``rst_n`` and the
 scan ports on the south edge. West and east pins are on M4, north and south pins on M5. Their
-exact positions come from the pin placer and are read from the DEF or the LEF: 93 pins on the
-west edge and 33 on the east edge on M4, 88 on the north edge and 35 on the south edge on M5.
+exact positions are release 1.1's, taken from ``flow/pins_1_1.txt`` at the floorplan: 93 pins on
+the west edge and 33 on the east edge on M4, 88 on the north edge and 35 on the south edge on
+M5.
 The die is the core plus 2.16 um on each side, a core of 365.742 x 222.210 um in a die of
 370.062 x 226.530 um, held at the outline of the RTL freeze. The LEF abstract blocks every
 metal from M1 to M9 over the whole die, so the top routes nothing across the block.
 
-The pin capacitance of every input in the 2.0 timing models (``python3 scripts/pin_caps.py`` on
-``fde_slow.lib`` and ``fde_fast.lib``, record r21), with a bus's bits as a range:
+Every input but the clocks drives one ``BUFx4_ASAP7_75t_L`` fixed at its pin, and every output
+is driven by one, so the pin capacitance no longer depends on where timing repair puts the
+logic. The pin capacitance of every input in the 2.1 timing models (``python3
+scripts/pin_caps.py`` on ``fde_slow.lib`` and ``fde_fast.lib``, record r22), with a bus's bits
+as a range, and the bound that ``make handoff`` holds at both corners:
 
-===========  ====  ==============  ==============
-input        bits  SS, fF          FF, fF
-===========  ====  ==============  ==============
-clk          1     2.63            3.12
-rst_n        1     0.82            0.94
-fr_valid     1     0.83            0.90
-fr_first     1     4.87            5.12
-fr_last      1     0.89            0.97
-fr_seq       4     19.87 - 25.46   19.95 - 25.54
-fr_chan      3     0.92 - 3.55     1.04 - 3.79
-fr_pn        2     1.42 - 4.85     1.66 - 4.93
-fr_i0        12    0.68 - 0.79     0.76 - 0.87
-fr_q0        12    0.70 - 3.96     0.78 - 4.03
-fr_i1        12    0.68 - 6.95     0.75 - 7.02
-fr_q1        12    0.69 - 21.18    0.76 - 21.26
-cir_valid    1     3.73            3.97
-cir_first    1     0.77            0.86
-cir_last     1     3.01            3.26
-cir_seq      4     0.82 - 0.91     0.89 - 1.03
-cir_i        12    0.70 - 15.90    0.78 - 16.02
-cir_q        12    0.85 - 14.25    0.92 - 14.32
-hclk         1     3.41            3.91
-hresetn      1     0.80            0.92
-hsel         1     0.97            1.09
-haddr        12    0.70 - 0.86     0.77 - 0.98
-hwrite       1     0.75            0.82
-hsize        3     0.87 - 0.95     0.99 - 1.08
-htrans       2     0.01 - 0.92     0.01 - 1.04
-hwdata       32    0.70 - 0.92     0.77 - 1.04
-hready       1     0.87            0.99
-scan_en      1     0.81            0.93
-scan_in      16    0.80 - 7.71     0.88 - 7.79
-===========  ====  ==============  ==============
+===========  ====  ==============  ==============  =====
+input        bits  SS, fF          FF, fF          bound
+===========  ====  ==============  ==============  =====
+clk          1     2.69            3.19            4.0
+rst_n        1     0.71            0.79            1.5
+fr_valid     1     0.81            0.89            1.5
+fr_first     1     0.84            0.92            1.5
+fr_last      1     0.89            0.97            1.5
+fr_seq       4     0.74 - 0.88     0.82 - 0.95     1.5
+fr_chan      3     0.86 - 0.90     0.94 - 0.98     1.5
+fr_pn        2     0.80 - 0.87     0.87 - 0.94     1.5
+fr_i0        12    0.68 - 0.76     0.76 - 0.83     1.5
+fr_q0        12    0.68 - 0.71     0.76 - 0.78     1.5
+fr_i1        12    0.68 - 0.81     0.76 - 0.89     1.5
+fr_q1        12    0.68 - 0.71     0.76 - 0.78     1.5
+cir_valid    1     0.90            0.98            1.5
+cir_first    1     0.71            0.79            1.5
+cir_last     1     0.88            0.96            1.5
+cir_seq      4     0.87 - 1.08     0.95 - 1.16     1.5
+cir_i        12    0.70 - 0.92     0.78 - 1.00     1.5
+cir_q        12    0.86 - 0.96     0.94 - 1.03     1.5
+hclk         1     3.15            3.64            4.0
+hresetn      1     0.70            0.77            1.5
+hsel         1     0.81            0.89            1.5
+haddr        12    0.71 - 0.85     0.78 - 0.93     1.5
+hwrite       1     0.77            0.85            1.5
+hsize        3     0.75 - 0.81     0.82 - 0.89     1.5
+htrans       2     0.01 - 0.81     0.01 - 0.88     1.5
+hwdata       32    0.69 - 0.81     0.77 - 0.89     1.5
+hready       1     0.70            0.77            1.5
+scan_en      1     0.70            0.78            1.5
+scan_in      16    0.71 - 0.88     0.78 - 0.96     1.5
+===========  ====  ==============  ==============  =====
 
-Most inputs see one buffer close to the pin. Some bits of ``fr_seq``, ``fr_q1``, ``cir_i``,
-``cir_q``, ``fr_i1`` and ``scan_in`` see 7 to 25 fF, since timing repair left their first buffer
-far from the pin (``cir_q[5]`` drove a buffer about 110 um inside the edge in record r20). In
-1.1 the largest was 4.63 fF (``cir_q``). The sign-off times every input with the
-specification's driver and these loads, and the top should take the same figures from the
-models. Buffers placed at the pins would bring these back to 1.1's figures in a later layout.
+The clocks drive the root buffers of their trees, which the tree builder places a few microns
+from the pins. In 2.0 timing repair left the first buffer of some inputs up to 110 um inside
+the edge, and ``fr_seq`` took 25.46 fF at SS. In 1.1 the largest input was 4.63 fF
+(``cir_q``).
 
 ``htrans[0]`` drives nothing inside the block (the slave tells IDLE and BUSY apart by
 ``htrans[1]`` alone), so its 0.01 fF is the pin's wire, and the timing models have no arc for
@@ -156,19 +162,19 @@ Each clock has its own tree inside the block, from its pin to the registers. The
 below count from the mean clock arrival at the block's registers, not from the clock pin. The
 top must therefore clock the neighbours' port registers at the block's insertion delay after the
 clock pin, or the difference comes out of the budgets. The mean arrival at the registers, and
-the spread of the port registers' arrivals about it, were these in r21:
+the spread of the port registers' arrivals about it, were these in r22 (functional mode):
 
 =====  ======  =============  ==========  =====================
 clock  corner  mean arrival   port skew   skew limit at ports
 =====  ======  =============  ==========  =====================
-clk    SS      284 ps         13.0 ps     44.1 ps
-clk    FF      195 ps         11.2 ps     44.1 ps
-hclk   SS      63 ps          0.6 ps      125 ps
-hclk   FF      40 ps          0.8 ps      125 ps
+clk    SS      297 ps         8.8 ps      44.1 ps
+clk    FF      205 ps         8.4 ps      44.1 ps
+hclk   SS      62 ps          0.7 ps      125 ps
+hclk   FF      39 ps          0.7 ps      125 ps
 =====  ======  =============  ==========  =====================
 
 The SRAMs' clock pins, each behind its own clock gate from 2.0, arrive within the registers'
-spread (273 to 287 ps at SS in the flow's clock report). The timing models carry the same
+spread (284 to 297 ps at SS in the flow's clock report of r22). The timing models carry the same
 insertion delays in their clock arcs.
 
 Port budgets
@@ -233,8 +239,9 @@ Scan
 There are 16 chains. Chains 0 to 14 shift on ``clk`` and chain 15 on ``hclk``, both at 10 ns,
 with ``scan_en`` high. ``scan_en`` also opens every clock gate. The project's scan shift
 simulation holds ``rst_n`` and ``hresetn`` high while shifting, and the tester should do the
-same. In the layout of record r21 the ``clk`` chains hold 1,324 to 1,329 flops each and chain
-15 holds 103, so a full load takes 1,329 shift cycles (13.3 us at 100 MHz). The scan ports are
+same. In the layout of record r22 the ``clk`` chains hold 1,324 to 1,327 flops each and chain
+15 holds 103, so a full load takes 1,327 shift cycles (13.3 us at 100 MHz). The 204 spare flops
+are on no chain (Spare cells and metal-only fixes). The scan ports are
 timed in shift mode only, and only the shift models have arcs for them (Views).
 
 Only shift is constrained. No capture-mode constraints, test patterns or scan description for a
@@ -244,18 +251,18 @@ Power
 =====
 
 The sign-off's power analysis of the functional workload (six channels at their slot pitch, at
-TT) gives 62.22 mW for 2.0 (record r21), against 99.35 mW for 1.1:
+TT) gives 63.31 mW for 2.1 (record r22), against 62.22 mW for 2.0 and 99.35 mW for 1.1:
 
-=============  ========  ========
-class          1.1, mW   2.0, mW
-=============  ========  ========
-macros            51.46     34.74
-registers         27.23     13.74
-clock network      8.56      4.36
-logic             12.10      9.39
-total             99.35     62.22
-leakage            1.51      1.54
-=============  ========  ========
+=============  ========  ========  ========
+class          1.1, mW   2.0, mW   2.1, mW
+=============  ========  ========  ========
+macros            51.46     34.74     34.87
+registers         27.23     13.74     13.68
+clock network      8.56      4.36      4.81
+logic             12.10      9.39      9.94
+total             99.35     62.22     63.31
+leakage            1.51      1.54      1.53
+=============  ========  ========  ========
 
 The macro figure holds the 2.5 mW for each macro that the limits assume (22.5 mW) and the rest
 from the macro's Liberty, so it is an estimate. Leakage is part of the classes above. Scan
@@ -265,8 +272,8 @@ Static IR drop
 ==============
 
 The static IR drop limit is 2.5% of the supply on each rail, with 2.5 mW taken for each SRAM
-macro. In r21 the block drops 1.42% on VDD and 1.35% on VSS, worst at a leaf clock buffer in
-the east column, with every M9 strap held at the supply over its whole length. The top must
-therefore feed the M9 straps along their length, not only at their ends, and its own grid may
-take the rest of the budget, 1.08 points on VDD and 1.15 on VSS, if the block's 2.5% is the
-chip's limit. The figures rest on the SRAM's typical-only power and are estimates.
+macro. In r22 the block drops 1.43% on VDD and 1.28% on VSS, worst in the north-east corner of
+the row band (354.4, 202.2 um), with every M9 strap held at the supply over its whole length.
+The top must therefore feed the M9 straps along their length, not only at their ends, and its
+own grid may take the rest of the budget, 1.07 points on VDD and 1.22 on VSS, if the block's
+2.5% is the chip's limit. The figures rest on the SRAM's typical-only power and are estimates.

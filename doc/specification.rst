@@ -2,7 +2,7 @@
 rockfish-fde: frequency-domain equalizer
 ===========================================
 
-:Version: 2.0
+:Version: 2.1
 
 The block equalizes the DTMB single-carrier frames of six receiver channels, one frame at a
 time, in fixed slots. For each frame it folds the PN padding onto the frame head, transforms
@@ -558,10 +558,14 @@ mean place of its sinks. The tree builder then moves a gate to the root of its o
 balances the gated branches with the rest, and repair sizes the macro gates for their pins
 (``ICGx8DC``). In the 2.0 layout (record r20) the ``clk`` tree reaches the registers in 290 ps on
 average at SS (199 ps at FF) with 23 ps of skew, and the SRAM clock pins within 8 ps of the
-registers' mean.
+registers' mean. In 2.1 (record r22) it reaches them in 297 ps at SS (205 ps at FF) with 25 ps
+of skew, through 593 clock buffers against 540 in 2.0.
 
 After routing, the ECO stage times the extracted design in both modes at SS and FF and repairs
-whatever is below 5 ps of setup or hold slack, or breaks a slew, load or fanout limit. Only new
+whatever is below 30 ps of setup or 10 ps of hold slack, or breaks a slew, load or fanout
+limit. The release holds setup to +27 ps at SS and hold to +8 ps at FF, and the stage aims a
+few picoseconds above both, since the sign-off's extraction reads a little either side of the
+flow's. Only new
 and resized cells move, and only their nets are routed again.
 
 Size
@@ -729,6 +733,10 @@ The macro gates saved 16.71 mW, as planned, since each macro's clock now runs in
 accessed cycles. The lane gates saved the rest, 20.25 mW against about 20: the lanes' registers
 are clocked in 5.5% of the cycles, their logic holds its inputs, and the clock tree below their
 gates runs as rarely. Record r20 gives the split by unit.
+
+Release 2.1 takes 63.31 mW (record r22), 1.09 mW more than 2.0's release layout: the port
+buffers, the hold buffers that the post-route stage adds for +10 ps of hold, and a clock tree
+of 593 buffers against 540. The spare cells add only their leakage.
 
 We leave these alone, since the figures promise little:
 
