@@ -1,6 +1,7 @@
 # rockfish-fde: the fde block from RTL to GDS and its hand-off views, and their checks
 
 include tools/flow.mk
+include tools/eco.mk
 
 # the machine's flow scripts and process kits, where the environment does not name them
 export FLOW_HOME ?= /opt/orfs/flow
@@ -233,5 +234,80 @@ image: place
 	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_IMAGE=$(FLOW_DIR)/place/$(DESIGN)_placed.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) scripts/layout_image.tcl
 
+# Metal-only ECO
+# A small netlist change, written in METAL_ECO_CHANGE, is laid onto the spare cells of the final
+# layout in METAL_ECO_BASE, and only the touched nets are routed again. The same change in the
+# RTL is METAL_ECO_PATCH, which is applied to a copy of rtl/ and synthesized as the reference of
+# the ECO's equivalence check. The base is the flow's own final layout; for a base kept
+# elsewhere, give its folder as METAL_ECO_BASE and leave METAL_ECO_BASE_DONE empty.
+METAL_ECO ?= trial
+METAL_ECO_CHANGE ?= eco/$(METAL_ECO)/change.tcl
+METAL_ECO_PATCH ?= eco/$(METAL_ECO)/rtl.patch
+METAL_ECO_BASE ?= $(FLOW_DIR)/eco
+METAL_ECO_BASE_DONE ?= $(ECO_DONE)
+METAL_ECO_DIR = build/$(METAL_ECO)
+METAL_ECO_SRC = $(METAL_ECO_DIR)/src
+METAL_ECO_FLOW = $(METAL_ECO_DIR)/flow
+METAL_ECO_CHECKS ?= frozen,equiv,routing,drc,lvs,timing
+
+# The stage's key holds the base's own key, the name of its done file.
+METAL_ECO_BASE_KEY = $(notdir $(or $(METAL_ECO_BASE_DONE),$(wildcard $(METAL_ECO_BASE)/done.*)))
+METAL_ECO_SRC_KEY := $(call key,metalecosrc,$(METAL_ECO_PATCH) $(RTL) $(HEADERS) design.json)
+METAL_ECO_SYNTH_KEY := $(call key,$(METAL_ECO_SRC_KEY),$(SDC) tools/synth.tcl tools/flow.mk flow/settings.tcl)
+METAL_ECO_KEY := $(call key,metaleco $(METAL_ECO_BASE) $(METAL_ECO_BASE_KEY),$(METAL_ECO_CHANGE) flow/metal_eco.tcl \
+	flow/settings.tcl $(SDC) tools/eco.mk)
+METAL_ECO_GDS_KEY := $(call key,$(METAL_ECO_KEY),scripts/merge_gds.py)
+
+METAL_ECO_SRC_DONE = $(METAL_ECO_SRC)/done.$(METAL_ECO_SRC_KEY)
+METAL_ECO_SYNTH_DONE = $(METAL_ECO_DIR)/synth/done.$(METAL_ECO_SYNTH_KEY)
+METAL_ECO_DONE = $(METAL_ECO_FLOW)/done.$(METAL_ECO_KEY)
+METAL_ECO_GDS_DONE = $(METAL_ECO_DIR)/gds/done.$(METAL_ECO_GDS_KEY)
+
+.PHONY: metal-eco-src metal-eco-synth metal-eco metal-eco-gds signoff-metal-eco
+
+metal-eco-src: $(METAL_ECO_SRC_DONE)
+metal-eco-synth: $(METAL_ECO_SYNTH_DONE)
+metal-eco: $(METAL_ECO_DONE)
+metal-eco-gds: $(METAL_ECO_GDS_DONE)
+
+# the patched RTL and a design description that names it
+$(METAL_ECO_SRC_DONE):
+	rm -rf $(METAL_ECO_SRC)
+	mkdir -p $(METAL_ECO_SRC)
+	cp -r rtl $(METAL_ECO_SRC)/
+	patch -d $(METAL_ECO_SRC) -p1 --no-backup-if-mismatch < $(METAL_ECO_PATCH)
+	sed 's#"rtl#"$(METAL_ECO_SRC)/rtl#' design.json > $(METAL_ECO_DIR)/design.json
+	touch $@
+
+$(METAL_ECO_SYNTH_DONE): | $(METAL_ECO_SRC_DONE)
+	rm -rf $(METAL_ECO_DIR)/synth
+	mkdir -p $(METAL_ECO_DIR)/synth
+	$(SYNTH) $(METAL_ECO_DIR)/synth/$(DESIGN)_synth.v constraints/$(DESIGN)_func.sdc $(METAL_ECO_SRC)/rtl \
+		$$(ls $(METAL_ECO_SRC)/rtl/*.v | sort) 2>&1 | tee $(METAL_ECO_DIR)/synth/synth.log
+	! grep -E '$(SYNTH_FAILS)' $(METAL_ECO_DIR)/synth/synth.log
+	touch $@
+
+$(METAL_ECO_DONE): | $(METAL_ECO_BASE_DONE)
+	test -f $(METAL_ECO_BASE)/$(DESIGN)_final.odb
+	rm -rf $(METAL_ECO_FLOW)
+	mkdir -p $(METAL_ECO_FLOW)
+	METAL_ECO_BASE=$(METAL_ECO_BASE) METAL_ECO_CHANGE=$(METAL_ECO_CHANGE) METAL_ECO_DIR=$(METAL_ECO_FLOW) \
+		METAL_ECO_ROUTE_ARGS="$(METAL_ECO_ROUTE_ARGS)" $(PNR) flow/metal_eco.tcl 2>&1 | tee $(METAL_ECO_FLOW)/metal_eco.log
+	! grep -E '$(PNR_FAILS)' $(METAL_ECO_FLOW)/metal_eco.log
+	cat $(METAL_ECO_FLOW)/metal_eco.txt
+	touch $@
+
+$(METAL_ECO_GDS_DONE): | $(METAL_ECO_DONE)
+	rm -rf $(METAL_ECO_DIR)/gds $(METAL_ECO_FLOW)/$(DESIGN)_final.gds
+	mkdir -p $(METAL_ECO_DIR)/gds
+	$(GDS_MERGE) scripts/merge_gds.py --def $(METAL_ECO_FLOW)/$(DESIGN)_final.def $(GDS_INPUTS) --top $(DESIGN) \
+		--output $(METAL_ECO_FLOW)/$(DESIGN)_final.gds 2>&1 | tee $(METAL_ECO_DIR)/gds/gds.log
+	touch $@
+
+# the ECO's sign-off, on checks that bear on a metal-only change
+signoff-metal-eco: metal-eco-gds metal-eco-synth
+	$(SIGNOFF) run signoff/$(DESIGN)_$(METAL_ECO).toml -D base=$(METAL_ECO_BASE) --only $(METAL_ECO_CHECKS) \
+		--out build/signoff/$(METAL_ECO) -j $(SIGNOFF_JOBS)
+
 clean:
-	rm -rf $(FLOW_DIR)
+	rm -rf $(FLOW_DIR) $(METAL_ECO_DIR)
