@@ -248,7 +248,7 @@ METAL_ECO_BASE_DONE ?= $(ECO_DONE)
 METAL_ECO_DIR = build/$(METAL_ECO)
 METAL_ECO_SRC = $(METAL_ECO_DIR)/src
 METAL_ECO_FLOW = $(METAL_ECO_DIR)/flow
-METAL_ECO_CHECKS ?= frozen,equiv,routing,drc,lvs,timing
+METAL_ECO_CHECKS ?= frozen,equiv,routing,drc,lvs,timing,goals
 
 # The stage's key holds the base's own key, the name of its done file.
 METAL_ECO_BASE_KEY = $(notdir $(or $(METAL_ECO_BASE_DONE),$(wildcard $(METAL_ECO_BASE)/done.*)))

@@ -77,12 +77,34 @@ proc cell_snapshot {} {
     return $cells
 }
 
+# The wires of every net, to find the neighbours that the router redraws as well.
+proc wire_snapshot {} {
+    set wires {}
+    foreach net [$::block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            set box [$wire getBBox]
+            dict set wires [$net getName] [list [$wire getLength] [$wire count] [$box xMin] [$box yMin] \
+                [$box xMax] [$box yMax]]
+        }
+    }
+    return $wires
+}
+
 read_spef $base_dir/${design}_final.spef
 timing_table "base, extracted"
 set before [cell_snapshot]
+set wires_before [wire_snapshot]
 
 # change file
-# Its commands only collect the change here; nothing is edited until every name is found.
+# Pins are INSTANCE/PIN as the netlist names them. A net is {at PIN} (the net on that pin
+# before the change), {from PIN} (the net that a driver pin drives, made if it has none),
+# {tree PIN} (the net of that driver's tree of buffers and inverter pairs nearest the gate) or
+# {net NAME}. A load is a pin or {loads PIN}, every load of the net that PIN drives.
+#   reach UM                 farthest that a gate's spare may lie from the middle of its loads
+#   gate KIND INPUTS LOADS   a free spare of KIND takes INPUTS (pin and net pairs) and drives LOADS
+#   move LOADS NET           LOADS leave their nets for NET
+# The commands only collect the change; nothing is edited until every name is found.
 set reach 0
 set gates {}
 set moves {}
@@ -142,26 +164,29 @@ proc load_pins {specs} {
     return $pins
 }
 
-# The net of a driver's buffer tree with a pin nearest (x, y). Only buffers are followed, so
-# every net of the tree carries the driver's own polarity.
+# The net of a driver's buffer tree with a pin nearest (x, y). Buffers and inverters are
+# followed, since repair builds such trees from inverter pairs too, and only nets of the
+# driver's own polarity are taken.
 proc tree_net {driver x y} {
-    set queue [list [$driver getNet]]
+    set queue [list [$driver getNet] 0]
     set best {}
     set best_distance {}
     while {[llength $queue]} {
-        set queue [lassign $queue net]
+        set queue [lassign $queue net inverted]
         foreach iterm [$net getITerms] {
             lassign [center [$iterm getInst]] pin_x pin_y
             set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-            if {$best_distance eq "" || $distance < $best_distance} {
+            if {!$inverted && ($best_distance eq "" || $distance < $best_distance)} {
                 set best $net
                 set best_distance $distance
             }
-            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-                foreach output [[$iterm getInst] getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend queue [$output getNet]
-                    }
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} $master -> kind]} {
+                continue
+            }
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]
                 }
             }
         }
@@ -412,6 +437,61 @@ drt::check_drc -output_file $stage_dir/drc.rpt
 if {[file size $stage_dir/drc.rpt]} {
     error "the ECO layout breaks design rules, listed in $stage_dir/drc.rpt"
 }
+
+# nets redrawn
+# Boxes 2 um around the old and new wires of every redrawn net are written for the rule check
+# of the touched area, since the router may also redo its patches on their neighbours.
+set wires_after [wire_snapshot]
+set neighbours {}
+dict for {name wire} $wires_before {
+    if {![dict exists $touched $name] && $name ni $removed && \
+        (![dict exists $wires_after $name] || [dict get $wires_after $name] ne $wire)} {
+        lappend neighbours $name
+    }
+}
+set summary [open $summary_file a]
+puts $summary "nets redrawn by the router beside them: [expr {[llength $neighbours] ? [join $neighbours] : {none}}]"
+close $summary
+set margin [expr {2 * $micron}]
+set boxes {}
+foreach name [concat [dict keys $touched] $removed $neighbours] {
+    foreach wires [list $wires_before $wires_after] {
+        if {[dict exists $wires $name]} {
+            lassign [lrange [dict get $wires $name] 2 end] x0 y0 x1 y1
+            lappend boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+        }
+    }
+}
+
+# Boxes that overlap are joined, so that no part of the layout is checked twice.
+set joined 1
+while {$joined} {
+    set joined 0
+    set result {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set kept {}
+        foreach other $result {
+            lassign $other a0 b0 a1 b1
+            if {$a0 < $x1 && $x0 < $a1 && $b0 < $y1 && $y0 < $b1} {
+                set x0 [expr {min($x0, $a0)}]
+                set y0 [expr {min($y0, $b0)}]
+                set x1 [expr {max($x1, $a1)}]
+                set y1 [expr {max($y1, $b1)}]
+                set joined 1
+            } else {
+                lappend kept $other
+            }
+        }
+        set result [linsert $kept end [list $x0 $y0 $x1 $y1]]
+    }
+    set boxes $result
+}
+set file [open $stage_dir/boxes.txt w]
+foreach box $boxes {
+    puts $file [join [lmap value $box { format %.3f [expr {double($value) / $micron}] }]]
+}
+close $file
 
 # cells unchanged
 set after [cell_snapshot]
