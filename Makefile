@@ -263,7 +263,7 @@ METAL_ECO_SYNTH_DONE = $(METAL_ECO_DIR)/synth/done.$(METAL_ECO_SYNTH_KEY)
 METAL_ECO_DONE = $(METAL_ECO_FLOW)/done.$(METAL_ECO_KEY)
 METAL_ECO_GDS_DONE = $(METAL_ECO_DIR)/gds/done.$(METAL_ECO_GDS_KEY)
 
-.PHONY: metal-eco-src metal-eco-synth metal-eco metal-eco-gds signoff-metal-eco
+.PHONY: metal-eco-src metal-eco-synth metal-eco metal-eco-gds metal-eco-drc signoff-metal-eco
 
 metal-eco-src: $(METAL_ECO_SRC_DONE)
 metal-eco-synth: $(METAL_ECO_SYNTH_DONE)
@@ -303,6 +303,16 @@ $(METAL_ECO_GDS_DONE): | $(METAL_ECO_DONE)
 	$(GDS_MERGE) scripts/merge_gds.py --def $(METAL_ECO_FLOW)/$(DESIGN)_final.def $(GDS_INPUTS) --top $(DESIGN) \
 		--output $(METAL_ECO_FLOW)/$(DESIGN)_final.gds 2>&1 | tee $(METAL_ECO_DIR)/gds/gds.log
 	touch $@
+
+# The kit's deck over boxes around the wires that the ECO redrew, on the base and on the ECO
+# layout. Only markers of a rule that the base does not break in those boxes fail it, since
+# markers of the stock rule classes move with the rerouted wires.
+metal-eco-drc: metal-eco-gds
+	$(DRC) $(METAL_ECO_BASE)/$(DESIGN)_final.gds --top $(DESIGN) --boxes $(METAL_ECO_FLOW)/boxes.txt \
+		--jobs $(DRC_JOBS) --out $(METAL_ECO_DIR)/drc_before || [ $$? -eq 1 ]
+	$(DRC) $(METAL_ECO_FLOW)/$(DESIGN)_final.gds --top $(DESIGN) --boxes $(METAL_ECO_FLOW)/boxes.txt \
+		--jobs $(DRC_JOBS) --baseline $(METAL_ECO_DIR)/drc_before/markers.txt --baseline-rules \
+		--out $(METAL_ECO_DIR)/drc_after
 
 # the ECO's sign-off, on checks that bear on a metal-only change
 signoff-metal-eco: metal-eco-gds metal-eco-synth

@@ -177,6 +177,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4, help="windows checked at once, one thread each")
     parser.add_argument("--taps", default="TAPCELL*", help="name pattern of the tap cells")
     parser.add_argument("--baseline", help="markers.txt of an earlier run: its markers are listed apart and do not fail")
+    parser.add_argument("--baseline-rules", action="store_true",
+                        help="with --baseline, new markers of rules that the baseline breaks too do not fail either")
     parser.add_argument("--out", default="build/drc", help="folder for the deck, the failed windows and markers.txt")
     args = parser.parse_args()
 
@@ -250,9 +252,17 @@ def run(args):
             listing.write(f"{marker[0]} {marker[1]:.4f} {marker[2]:.4f} {marker[3]:.4f} {marker[4]:.4f}\n")
     print(f"{len(new):8d}  markers" + (" not in the baseline" if args.baseline else "") + f", all listed in {folder / 'markers.txt'}")
 
+    # Rerouted wires take their neighbours' markers of the same rules along with them, so a
+    # change of metal may rather be judged by the rules that it breaks.
+    failing = new
+    if args.baseline and args.baseline_rules:
+        known_rules = {marker[0] for marker in known}
+        failing = [marker for marker in new if marker[0] not in known_rules]
+        print(f"{len(failing):8d}  markers of rules that the baseline does not break")
+
     if errors or not rules:
         sys.exit(2)
-    sys.exit(1 if new else 0)
+    sys.exit(1 if failing else 0)
 
 
 if __name__ == "__main__":
