@@ -55,6 +55,7 @@ VIEWS_LOG = $(dir $(VIEWS_SOURCE))views
 
 # The GDS merge takes its technology, LEFs and cell layouts from the flow settings.
 GDS_INPUTS = $(shell echo 'source flow/settings.tcl; puts "--lyt $$klayout_tech --lef [concat $$tech_lef $$cell_lefs $$macro_lefs] --gds $$cell_gds --allow-empty $$macro_cell"' | tclsh)
+CELL_AND_MACRO_LEFS = $(shell echo 'source flow/settings.tcl; puts [concat $$cell_lefs $$macro_lefs]' | tclsh)
 
 .PHONY: ci function checks trial signoff synth floorplan spares place cts route eco gds views handoff drc reroute early fpcheck fanout equiv image clean
 
@@ -248,7 +249,7 @@ METAL_ECO_BASE_DONE ?= $(ECO_DONE)
 METAL_ECO_DIR = build/$(METAL_ECO)
 METAL_ECO_SRC = $(METAL_ECO_DIR)/src
 METAL_ECO_FLOW = $(METAL_ECO_DIR)/flow
-METAL_ECO_CHECKS ?= frozen,equiv,routing,drc,lvs,timing,goals
+METAL_ECO_CHECKS ?= frozen,equiv,routing,drc,lvs,timing
 
 # The stage's key holds the base's own key, the name of its done file.
 METAL_ECO_BASE_KEY = $(notdir $(or $(METAL_ECO_BASE_DONE),$(wildcard $(METAL_ECO_BASE)/done.*)))
@@ -295,6 +296,8 @@ $(METAL_ECO_DONE): | $(METAL_ECO_BASE_DONE)
 		METAL_ECO_ROUTE_ARGS="$(METAL_ECO_ROUTE_ARGS)" $(PNR) flow/metal_eco.tcl 2>&1 | tee $(METAL_ECO_FLOW)/metal_eco.log
 	! grep -E '$(PNR_FAILS)' $(METAL_ECO_FLOW)/metal_eco.log
 	cat $(METAL_ECO_FLOW)/metal_eco.txt
+	python3 scripts/eco_image.py $(METAL_ECO_FLOW)/$(DESIGN)_final.def $(METAL_ECO_FLOW)/metal_eco.txt \
+		$(METAL_ECO_FLOW)/$(DESIGN)_eco.png --lef $(CELL_AND_MACRO_LEFS)
 	touch $@
 
 $(METAL_ECO_GDS_DONE): | $(METAL_ECO_DONE)
@@ -314,7 +317,10 @@ metal-eco-drc: metal-eco-gds
 		--jobs $(DRC_JOBS) --baseline $(METAL_ECO_DIR)/drc_before/markers.txt --baseline-rules \
 		--out $(METAL_ECO_DIR)/drc_after
 
-# the ECO's sign-off, on checks that bear on a metal-only change
+# the ECO's sign-off, on checks that bear on a metal-only change. The bench holds the release's
+# function, which a fix changes on purpose (the trial's FLOOR resets to 7, and the bench reads
+# CTRL as 0 after reset), and the limits' goals need the bench's figures, so both stay out; its
+# verdict is therefore SIGNOFF PARTIAL.
 signoff-metal-eco: metal-eco-gds metal-eco-synth
 	$(SIGNOFF) run signoff/$(DESIGN)_$(METAL_ECO).toml -D base=$(METAL_ECO_BASE) --only $(METAL_ECO_CHECKS) \
 		--out build/signoff/$(METAL_ECO) -j $(SIGNOFF_JOBS)
