@@ -277,3 +277,114 @@ the row band (354.4, 202.2 um), with every M9 strap held at the supply over its 
 The top must therefore feed the M9 straps along their length, not only at their ends, and its
 own grid may take the rest of the budget, 1.07 points on VDD and 1.22 on VSS, if the block's
 2.5% is the chip's limit. The figures rest on the SRAM's typical-only power and are estimates.
+
+Spare cells and metal-only fixes
+================================
+
+Release 2.1 is a base for fixes in metal and vias alone, so that a fix found after tape-out can
+reuse the block's base layers. The plan and its reasons are in :doc:`specification`,
+Engineering changes; this section gives what the layout of 2.1 holds and how a fix is made.
+
+Revision
+--------
+
+REV reads 0x0000_0201 in 2.1: major revision 0x02 in its second byte, minor revision 0x01 in
+its low byte (:doc:`interface`). Each bit of the minor byte is driven by a tie cell of its own,
+``u_regs.rev_minor_tie[<bit>].u_tie``, and beside each one, one row above in the north row band,
+stands a spare tie of the other value, ``spare_revision_<bit>``. A fix moves a bit's load from
+its tie to that spare, so the first metal fix of 2.1 reads 0x0000_0202 and the minor byte can
+take any value without new base layers. The major byte stays an RTL constant.
+
+Inventory
+---------
+
+``python3 scripts/spare_report.py build/flow/eco/fde_final.def`` on the 2.1 layout (record r22,
+the same layout as the release):
+
+=========================================  ==========================================
+spare islands                              204 on a 15 um pitch: 94 in the two row
+                                           bands, 110 in 10 columns between the macros
+spare cells                                3,884: 3,876 in islands, 8 beside the
+                                           revision ties
+spare area                                 372.1 um2, 2.27% of 16,359 um2 of standard
+                                           cells
+greatest distance from a standard cell to  21.4, 27.6, 35.0 and 42.7 um (Manhattan) to
+its 1st to 4th nearest island              the 1st to 4th, the same for every kind
+port buffers                               246 ``BUFx4_ASAP7_75t_L`` (``port_in_*``,
+                                           ``port_out_*``), each within 3.2 um of its pin
+=========================================  ==========================================
+
+Each island holds the same 19 LVT cells, named ``spare_<island>_<kind>_<k>``:
+
+=======  =========================  =====  ====================================================
+kind     cell                       count  note
+=======  =========================  =====  ====================================================
+inv      ``INVx2_ASAP7_75t_L``      2
+buf      ``BUFx2_ASAP7_75t_L``      1
+nand2    ``NAND2x1_ASAP7_75t_L``    2
+nor2     ``NOR2x1_ASAP7_75t_L``     2
+and2     ``AND2x2_ASAP7_75t_L``     1
+or2      ``OR2x2_ASAP7_75t_L``      1
+aoi21    ``AOI21x1_ASAP7_75t_L``    1
+oai21    ``OAI21x1_ASAP7_75t_L``    1
+ao22     ``AO22x1_ASAP7_75t_L``     1
+xor2     ``XOR2x2_ASAP7_75t_L``     1
+flop     ``SDFHx1_ASAP7_75t_L``     1      no reset; clock, D, SI and SE tied low
+tiehi    ``TIEHIx1_ASAP7_75t_L``    1      no load
+tielo    ``TIELOx1_ASAP7_75t_L``    1      no load
+tie      ``TIELOx1_ASAP7_75t_L``    3      holding ties (nets ``spare_<island>_low_<k>``), each
+                                           holding at most 11 spare inputs low
+=======  =========================  =====  ====================================================
+
+Every spare is fixed and ``dont_touch``, its outputs are unconnected, and the spare flops are on
+no clock tree and no scan chain. The spares are in the routed netlist (``fde_final.v``), so the
+top's LVS and power see them as any other cell; they add leakage alone.
+
+How a metal-only fix is made
+----------------------------
+
+A fix is written twice: as a patch of ``rtl/``, which is synthesized as the reference that the
+layout's netlist must equal, and as a change file of gates of the spare kinds and pins that
+move, which the ECO stage lays onto the routed layout. ``eco/trial`` holds the example of record
+r23 (REV to 0x0000_0202 and FLOOR's reset value to 7):
+
+- ``eco/NAME/rtl.patch``, applied with ``patch -p1`` to a copy of ``rtl/``;
+- ``eco/NAME/change.tcl``, with the commands ``reach UM`` (the farthest that a spare may lie from
+  the middle of its loads), ``gate KIND INPUTS LOADS`` (the nearest free spare of that kind
+  takes the input nets and drives the loads) and ``move LOADS NET`` (loads leave their nets for
+  another). A net is named by a pin that it is on, by the driver pin that drives it, by the tree
+  of buffers nearest the gate that a driver feeds, or by name; the comment at the head of
+  ``flow/metal_eco.tcl`` gives the forms;
+- ``signoff/fde_NAME.toml``, a copy of ``signoff/fde_trial.toml`` with its design and file paths.
+
+Then, on the release's own routed layout (``make views`` at the release commit, or any folder
+with ``fde_final.odb`` given as ``METAL_ECO_BASE``), each of these with ``METAL_ECO=NAME``:
+
+=============================  ==========================================================
+command                        what it does
+=============================  ==========================================================
+``make metal-eco``             lays the change onto spares, routes only the touched nets
+                               and writes ``build/NAME/flow``; it fails if a cell is
+                               added, removed, moved or resized, or if no free spare of a
+                               kind is within reach, and its summary gives the spares
+                               used, the nets rerouted and the timing before and after
+``make metal-eco-gds``         the ECO's GDS
+``make metal-eco-drc``         the kit's DRC deck over the redrawn area, before and after;
+                               it fails on a rule that the base does not already break
+                               there
+``make signoff-metal-eco``     the sign-off of the ECO in ``build/signoff/NAME``: frozen
+                               (base layers, pins, pin order and outline of the base),
+                               equivalence with the patched RTL, routing, DRC, LVS and
+                               timing; the bench and the goals stay out, since the bench
+                               holds the release's function, so the verdict is SIGNOFF
+                               PARTIAL, and ``report.json`` gives the cells and nets that
+                               the fix touched
+=============================  ==========================================================
+
+The views of the fixed layout are written and read back by ``make views handoff
+VIEWS_SOURCE=build/NAME/flow HANDOFF_DIR=build/NAME/handoff``. The stage runs no repair, so a
+fix must keep its own timing: an x1 spare driving a wire out to its island and back costs about
+40 ps at SS, and a path that needs more than four gates of one kind, or a gate more than about
+43 um from its loads, needs new base layers. A spare flop that a fix uses takes its clock from
+the nearest leaf net of its unit's branch (most often behind a clock gate), has no reset of its
+own and stays off the chains unless the fix stitches it in.
