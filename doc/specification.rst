@@ -1048,6 +1048,12 @@ rewiring spares. Its sign-off configuration holds ``base_layers``, ``pins``, ``p
 to a synthesis of the fixed RTL register by register (equivalence does not ask for the same
 structure), and runs LVS of the layout against the patched netlist.
 
+The trial of record r23 on the 2.1 layout changed REV's minor byte to 0x02 and FLOOR's reset
+value to 7 with three OR2 spares, 8.8 to 13.1 um from their loads, and the spare ties of two
+revision bits; 15 nets were routed again, no cell changed, and its sign-off passed frozen,
+equivalence, routing, DRC, LVS and timing. The sign-off of a fix leaves out the bench and the
+goals, since the bench holds the release's function, which a fix changes.
+
 Verification
 ============
 
