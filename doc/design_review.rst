@@ -340,7 +340,8 @@ sat 1.7 to 6.3 um from its tie. The reviewer reported the faults below.
        ECO stage runs no repair and adds, moves or resizes no cell. Equivalence against the
        fixed RTL's synthesis proves it, LVS compares the layout with the patched netlist.
      - The trial metal ECO on 2.1 (record r23): ``frozen`` with ``base_layers``, ``equiv``,
-       ``lvs`` and timing.
+       ``lvs`` and timing passed, with three OR2 spares and two revision spares and no cell
+       added, moved or resized.
    * - E2
      - "The nearest leaf net of the clk tree" is behind a clock gate for 197 of 204 islands
        (84 behind an equalizer lane's gate), so an added control register would run only
@@ -348,8 +349,8 @@ sat 1.7 to 6.3 um from its tie. The reviewer reported the faults below.
      - high
      - The plan names the branch a spare flop joins (that of the fixed unit's registers), the
        cost of an ungated one, the and2 for a reset and the buffer on D for hold.
-     - Specification, Engineering changes. Not tried on silicon or in a trial: the trial fix
-       uses no spare flop.
+     - Specification, Engineering changes. Open: no trial has used a spare flop, so its
+       clock connection is untried.
    * - E3
      - The floorplan check in CI counted the 204 spare flops as scan flops on no chain and
        failed on the first 2.1 placement.
