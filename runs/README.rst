@@ -4,11 +4,12 @@ Runs
 
 One row for each run that decided something; the record named in the first column gives the
 cause, the fix and the report lines. In the placed runs (r02, r07), WNS and hold are at SS with
-ideal clocks; in r04, r10, r11, r14 and r20 to r22 they are the sign-off's worst setup slack (func, SS) and worst hold
-slack (any mode and corner) on the extracted layout; r16 is release 1.1's ECO layout.
-``signoff.csv`` holds the figures of the whole sign-off of r22, written by the sign-off
-command's ``--record``; the rows of release 1.1's ECO configuration went with it. Cells from r04 on exclude
-taps and fill.
+ideal clocks; in r04, r10, r11, r14 and r20 to r24 they are the sign-off's worst setup slack
+(func, SS) and worst hold slack (any mode and corner) on the extracted layout; r16 is release
+1.1's ECO layout and r23 the trial metal-only ECO on the 2.1 layout. ``signoff.csv`` holds the
+figures of the whole sign-off of r22, written by the sign-off command's ``--record``, which the
+release run r24 matched in every figure; the rows of release 1.1's ECO configuration went with
+it. Cells from r04 on exclude taps and fill.
 
 ======  ===================  ===========  ========  ========  ========  ==========  =====  ===========
 record  stage reached        cells        WNS (ps)  TNS (ps)  hold      overflow    DRC    area (um2)
@@ -36,8 +37,10 @@ r19     power of 1.1         .            .         .         .         .       
 r20     2.0 sign-off         103,664      +38.8     0         +9.3      0           0      46,839
 r21     release 2.0          103,010      +36.0     0         +8.7      0           0      46,847
 r22     2.1 sign-off         107,257      +34.2     0         +12.1     0           0      47,214
+r23     metal ECO on 2.1     107,257      +34.2     0         +12.1     0           0      47,214
+r24     release 2.1          107,257      +34.2     0         +12.1     0           0      47,214
 ======  ===================  ===========  ========  ========  ========  ==========  =====  ===========
 
 Areas include the nine macros (30,483 um2). A dot marks a figure that the stage does not give.
-The DRC figures of r17 and r21 count markers beyond a stock block's rule classes over the whole
+The DRC figures of r17, r21 and r24 count markers beyond a stock block's rule classes over the whole
 layout, where the sign-off draws windows of it.
