@@ -222,8 +222,11 @@ drops beats up to the next ``fr_first``. Taps wait until that frame's first beat
 those ahead of the next ``cir_first`` are dropped.
 
 AHB transfers during a core reset get an ERROR response, except near its start and end, which
-the slave sees late through the crossing's synchronizers. A transfer whose address phase falls in the last 12
-``clk`` cycles of the reset may instead wait and be served after it, on the cleared registers.
+the slave sees late through the crossing's synchronizers. A transfer whose address phase falls
+in the last four ``hclk`` cycles of the reset may instead wait and be served after it, on the
+cleared registers. The slave waits six ``hclk`` cycles for the core, and the core's ready flag
+rises one ``clk`` cycle after the reset ends and passes two ``hclk`` flops, so the window is four
+``hclk`` cycles less one ``clk`` cycle (9.1 ns, or 11 ``clk`` edges, at the rated clocks).
 The slave sees the core go down one ``clk`` cycle and up to three ``hclk`` cycles after the
 core enters reset, so a transfer placed within that time of the start of a shorter reset gets
 ERROR although the reset is over. When ``clk`` is slower than ``hclk``, a transfer placed within
