@@ -383,14 +383,9 @@ def equalize_frame(samples_re, samples_im, cir_re, cir_im, pn_mode, qam, sigma2,
     steps["x_ref"] = transform(*steps["X_ref"], True, SHIFTS_IFFT_XREF)
     steps["symbols"] = output_round(*steps["x_ref"])
 
-    # A frame that subtracted no padding still carries its whole header response in the head,
-    # so its decisions and h' are poor. Its padding is rebuilt from its own CIR instead.
-    if q_re is None:
-        steps["q_source"] = "cir"
-        source = tap_floor(cir[0][:length], cir[1][:length], floor)
-    else:
-        steps["q_source"] = "h_ref"
-        source = (h_re, h_im)
+    # The padding is rebuilt from the frame's own floored CIR, never from h', so that a frame
+    # whose decisions went wrong cannot hand a wrong padding on to the next one.
+    source = tap_floor(cir[0][:length], cir[1][:length], floor)
     steps["q"] = padding_rebuild(*source, pn_mode)
     return steps
 

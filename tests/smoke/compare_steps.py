@@ -71,12 +71,9 @@ def compare_frame(case_dir, frame, dump_dir, context, registers):
                                  floor=settings["floor"])
     context[chan] = (pn_mode, steps["q"])
 
-    # P holds the taps that the padding is rebuilt from: h', or the floored CIR of a frame
-    # that subtracted no padding
-    steps["p_taps"] = steps["h_ref"]
-    if steps["q_source"] == "cir":
-        steps["p_taps"] = model.tap_floor(steps["cir"][0][:length], steps["cir"][1][:length],
-                                          settings["floor"])
+    # P holds the taps that the padding is rebuilt from, the floored CIR, from step 2 on
+    steps["p_taps"] = model.tap_floor(steps["cir"][0][:length], steps["cir"][1][:length],
+                                      settings["floor"])
 
     # dump label, store, model intermediate, points compared
     checks = [
@@ -85,11 +82,11 @@ def compare_frame(case_dir, frame, dump_dir, context, registers):
         ("step1_start", "C", "cir", min(len(cir_re), length)),
         ("step2_start", "A", "Y", POINTS),
         ("step3_start", "C", "H", POINTS),
+        ("step3_start", "P", "p_taps", length),
         ("step4_start", "B", "X", POINTS),
         ("step5_start", "B", "x_hat", POINTS),
         ("step6_start", "B", "H_est", POINTS),
         ("step7_start", "B", "h_ref", POINTS),
-        ("step7_start", "P", "p_taps", length),
         ("step8_start", "B", "H_ref", POINTS),
         ("step9_start", "C", "X_ref", POINTS),
         ("output_start", "C", "x_ref", POINTS),
