@@ -263,9 +263,7 @@ module fde #(
     wire [65:0]  frontend_wk_addr;
     wire [215:0] frontend_wk_wdata;
     wire [2:0]   frontend_pn_ce;
-    wire [2:0]   frontend_pn_we;
     wire [32:0]  frontend_pn_addr;
-    wire [107:0] frontend_pn_wdata;
 
     wire [5:0]   xform_wk_ce;
     wire [5:0]   xform_wk_we;
@@ -312,9 +310,7 @@ module fde #(
         .output_wk_wdata   (output_wk_wdata),
         .wk_rdata          (wk_rdata),
         .frontend_pn_ce    (frontend_pn_ce),
-        .frontend_pn_we    (frontend_pn_we),
         .frontend_pn_addr  (frontend_pn_addr),
-        .frontend_pn_wdata (frontend_pn_wdata),
         .xform_pn_ce       (xform_pn_ce),
         .xform_pn_we       (xform_pn_we),
         .xform_pn_addr     (xform_pn_addr),
@@ -343,7 +339,6 @@ module fde #(
     wire [9:0]   cir_taps;
     wire [11:0]  body_limit;
     wire         pad_clear;
-    wire         pad_from_cir;
     wire         frontend_active;
 
     fde_frontend u_frontend (
@@ -387,7 +382,6 @@ module fde #(
         .cir_taps        (cir_taps),
         .body_limit      (body_limit),
         .pad_clear       (pad_clear),
-        .pad_from_cir    (pad_from_cir),
         .active          (frontend_active),
         .ev_frame_length (ev_frame_length),
         .ev_cir_length   (ev_cir_length),
@@ -402,9 +396,7 @@ module fde #(
         .wk_wdata        (frontend_wk_wdata),
         .b_rdata         (wk_rdata[36 * `FDE_MACRO_B0 +: 72]),
         .pn_ce           (frontend_pn_ce),
-        .pn_we           (frontend_pn_we),
         .pn_addr         (frontend_pn_addr),
-        .pn_wdata        (frontend_pn_wdata),
         .pn_rdata        (pn_rdata)
     );
 
@@ -418,6 +410,7 @@ module fde #(
     wire [11:0]  step_zero_limit;
     wire [1:0]   step_last_op;
     wire [9:0]   step_window;
+    wire         step_copy;
     wire [2:0]   step_chan;
     wire [1:0]   step_qam;
     wire [31:0]  step_mmse_c;
@@ -459,6 +452,7 @@ module fde #(
         .step_zero_limit (step_zero_limit),
         .step_last_op    (step_last_op),
         .step_window     (step_window),
+        .step_copy       (step_copy),
         .step_chan       (step_chan),
         .step_qam        (step_qam),
         .step_mmse_c     (step_mmse_c),
@@ -493,7 +487,7 @@ module fde #(
         .step_last_op    (step_last_op),
         .step_window     (step_window),
         .frame_floor     (frame_floor),
-        .pad_from_cir    (pad_from_cir),
+        .step_copy       (step_copy),
         .step_chan       (step_chan),
         .step_qam        (step_qam),
         .step_mmse_c     (step_mmse_c),

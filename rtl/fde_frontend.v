@@ -54,7 +54,6 @@ module fde_frontend (
     output reg  [9:0]   cir_taps,
     output reg  [11:0]  body_limit,
     output reg          pad_clear,
-    output wire         pad_from_cir,
     output wire         active,
 
     // status events
@@ -75,9 +74,7 @@ module fde_frontend (
 
     // PN store
     output reg  [2:0]   pn_ce,
-    output reg  [2:0]   pn_we,
     output reg  [32:0]  pn_addr,
-    output reg  [107:0] pn_wdata,
     input  wire [107:0] pn_rdata
 );
 
@@ -343,8 +340,6 @@ module fde_frontend (
             endcase
         end
     end
-
-    assign pad_from_cir = ~use_q;
 
     // Beat engine
 
@@ -730,35 +725,16 @@ module fde_frontend (
     wire [17:0] tap_im = {{2{tap_data[23]}}, tap_data[23:12], 4'd0};
     wire [35:0] tap_word = {tap_im, tap_re};
 
-    // CIR taps to P, with the tap floor applied as the window pass does to h'
-    wire tap_below;
-    wire tap_to_p = tap_store & ~use_q;
-    wire tap_to_even = tap_to_p & ~tap_count[0];
-    wire tap_to_odd = tap_to_p & tap_count[0];
-    wire [10:0] tap_pn_word = {pn_high_region, tap_count[0], tap_count[9:1]};
-
-    fde_xform_floor u_floor (
-        .clk    (clk),
-        .load   ({2{frame_start}}),
-        .level  (frame_floor),
-        .data   (tap_word),
-        .sign   ({tap_im[17], tap_im[17], tap_re[17], tap_re[17]}),
-        .active (1'b1),
-        .below  (tap_below)
-    );
-
     always @(posedge clk) begin
         if (!rst_n) begin
             wk_ce <= 6'd0;
             wk_we <= 6'd0;
             pn_ce <= 3'd0;
-            pn_we <= 3'd0;
         end else begin
             wk_ce <= {write_c1, write_c0, write_b1 | read_b1, write_b0 | read_b0,
                       write_a1, write_a0};
             wk_we <= {write_c1, write_c0, write_b1, write_b0, write_a1, write_a0};
-            pn_ce <= ({3{read_q | tap_to_even}} & pn_even_macro) | ({3{(read_q & s1_slot1) | tap_to_odd}} & pn_odd_macro);
-            pn_we <= ({3{tap_to_even}} & pn_even_macro) | ({3{tap_to_odd}} & pn_odd_macro);
+            pn_ce <= ({3{read_q}} & pn_even_macro) | ({3{read_q & s1_slot1}} & pn_odd_macro);
         end
         wk_addr[11 * `FDE_MACRO_A0 +: 11] <= write_a0 ? s4_pair : 11'd0;
         wk_addr[11 * `FDE_MACRO_A1 +: 11] <= write_a1 ? s4_pair : 11'd0;
@@ -777,15 +753,8 @@ module fde_frontend (
                 pn_addr[11 * i +: 11] <= pn_even_word;
             end else if (read_q & s1_slot1 & pn_odd_macro[i]) begin
                 pn_addr[11 * i +: 11] <= pn_odd_word;
-            end else if ((tap_to_even & pn_even_macro[i]) | (tap_to_odd & pn_odd_macro[i])) begin
-                pn_addr[11 * i +: 11] <= tap_pn_word;
             end else begin
                 pn_addr[11 * i +: 11] <= 11'd0;
-            end
-            if (((tap_to_even & pn_even_macro[i]) | (tap_to_odd & pn_odd_macro[i])) & ~tap_below) begin
-                pn_wdata[36 * i +: 36] <= tap_word;
-            end else begin
-                pn_wdata[36 * i +: 36] <= 36'd0;
             end
         end
     end

@@ -37,7 +37,7 @@ module fde_regs (
 
 localparam [31:0] ID_VALUE = 32'h4644_4501;
 localparam [7:0]  REV_MAJOR = 8'h02;
-localparam [7:0]  REV_MINOR = 8'h02;
+localparam [7:0]  REV_MINOR = 8'h03;
 localparam CHANNELS = 6;
 
 reg        ctrl_enable;

@@ -40,6 +40,7 @@ module fde_seq (
     output reg  [11:0]  step_zero_limit,
     output reg  [1:0]   step_last_op,
     output reg  [9:0]   step_window,
+    output reg          step_copy,
     output wire [2:0]   step_chan,
     output wire [1:0]   step_qam,
     output reg  [31:0]  step_mmse_c,
@@ -210,11 +211,13 @@ module fde_seq (
             step_zero_limit <= `FDE_POINTS;
             step_last_op <= LAST_NONE;
             step_window <= 10'd0;
+            step_copy <= 1'b0;
             step_mmse_c <= 32'd0;
         end else if (step_due) begin
             step_zero_limit <= `FDE_POINTS;
             step_last_op <= LAST_NONE;
             step_window <= frame_length;
+            step_copy <= 1'b0;
             step_mmse_c <= frame_sigma2;
             case (step_index)
                 // FFT of the folded frame, Y rests in A
@@ -225,13 +228,14 @@ module fde_seq (
                     step_shifts <= SHIFTS_ONE;
                     step_zero_limit <= body_limit;
                 end
-                // FFT of the CIR, H rests in C
+                // FFT of the CIR, H rests in C; the first pass copies the taps to P
                 4'd2: begin
                     step_op <= OP_FFT;
                     step_home <= STORE_C;
                     step_partner <= STORE_B;
                     step_shifts <= SHIFTS_NONE;
                     step_zero_limit <= {2'b00, cir_taps};
+                    step_copy <= 1'b1;
                 end
                 // first equalization into B
                 4'd3: begin

@@ -25,9 +25,7 @@ module fde_stores (
 
     // PN store requests
     input  wire [2:0]   frontend_pn_ce,
-    input  wire [2:0]   frontend_pn_we,
     input  wire [32:0]  frontend_pn_addr,
-    input  wire [107:0] frontend_pn_wdata,
     input  wire [2:0]   xform_pn_ce,
     input  wire [2:0]   xform_pn_we,
     input  wire [32:0]  xform_pn_addr,
@@ -45,11 +43,11 @@ module fde_stores (
     // them, so a read returns in the cycle after its request.
     wire [8:0]   macro_ce = {frontend_pn_ce | xform_pn_ce | padding_pn_ce,
                              frontend_wk_ce | xform_wk_ce | padding_wk_ce | output_wk_ce};
-    wire [8:0]   macro_we = {frontend_pn_we | xform_pn_we | padding_pn_we,
+    wire [8:0]   macro_we = {xform_pn_we | padding_pn_we,
                              frontend_wk_we | xform_wk_we | padding_wk_we | output_wk_we};
     wire [98:0]  macro_addr = {frontend_pn_addr | xform_pn_addr | padding_pn_addr,
                                frontend_wk_addr | xform_wk_addr | padding_wk_addr | output_wk_addr};
-    wire [323:0] macro_wdata = {frontend_pn_wdata | xform_pn_wdata | padding_pn_wdata,
+    wire [323:0] macro_wdata = {xform_pn_wdata | padding_pn_wdata,
                                 frontend_wk_wdata | xform_wk_wdata | padding_wk_wdata
                                 | output_wk_wdata};
 

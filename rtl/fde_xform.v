@@ -20,7 +20,7 @@ module fde_xform #(
     input  wire [1:0]   step_last_op,
     input  wire [9:0]   step_window,
     input  wire [3:0]   frame_floor,
-    input  wire         pad_from_cir,
+    input  wire         step_copy,
     input  wire [2:0]   step_chan,
     input  wire [1:0]   step_qam,
     input  wire [31:0]  step_mmse_c,
@@ -71,6 +71,7 @@ module fde_xform #(
     reg [11:0] zero_limit;
     reg [1:0]  last_op;
     reg [9:0]  window;
+    reg        copy;
     reg [2:0]  chan;
     reg [31:0] mmse_c;
 
@@ -93,6 +94,7 @@ module fde_xform #(
             zero_limit <= step_zero_limit;
             last_op <= step_last_op;
             window <= step_window;
+            copy <= step_copy;
             chan <= step_chan;
             mmse_c <= step_mmse_c;
         end
@@ -217,7 +219,7 @@ module fde_xform #(
             final_pass <= launch_final;
             zero_active <= ~equalize & (pass == 3'd0);
             window_active <= ~equalize & launch_final & (last_op == LAST_WINDOW);
-            copy_active <= ~equalize & launch_final & (last_op == LAST_WINDOW) & ~pad_from_cir;
+            copy_active <= ~equalize & (pass == 3'd0) & copy;
             estimate_active <= launch_estimate;
             slice_active <= ~equalize & launch_final & (last_op == LAST_SLICE);
             equalize_active <= equalize;
@@ -370,7 +372,9 @@ module fde_xform #(
     reg  [23:0] write_data_select [0:1];
     reg  [11:0] pn_data_select [0:1];
     wire [35:0] lane_result [0:1];
+    wire [35:0] copy_data [0:1];
     wire [1:0]  tap_below;
+    wire [1:0]  copy_below;
     reg  [215:0] wk_wdata;
     reg  [107:0] pn_wdata;
     wire        lane_next [0:1];
@@ -474,6 +478,54 @@ module fde_xform #(
                     point_data <= bank_data;
                     spectrum_data <= bank_spectrum;
                 end
+
+                // copy of the CIR to P
+                // The first pass of the CIR's transform also writes taps n < L to the channel's
+                // P region, below the floor as zero, for the padding rebuild. Taps that did not
+                // arrive are read as zero and so written as zero. The requests follow the
+                // read by two cycles, so that they are registered with the read data.
+                wire       copy_read = copy_active & reading & (read_index[lane] < {2'd0, window_limit});
+                reg        copy_1;
+                reg        copy_2;
+                reg        copy_odd_1;
+                reg        copy_odd_2;
+                reg [10:0] copy_word_1;
+                reg [10:0] copy_word_2;
+                wire [1:0] copy_macro = copy_odd_2 ? pn_odd_macro : pn_even_macro;
+
+                always @(posedge clk) begin
+                    if (!rst_n) begin
+                        copy_1 <= 1'b0;
+                        copy_2 <= 1'b0;
+                        pn_request[lane] <= 3'd0;
+                    end else begin
+                        copy_1 <= copy_read;
+                        copy_2 <= copy_1;
+                        for (i = 0; i < 3; i = i + 1) begin
+                            pn_request[lane][i] <= copy_2 & (copy_macro == i[1:0]);
+                        end
+                    end
+                    copy_odd_1 <= read_index[lane][0];
+                    copy_odd_2 <= copy_odd_1;
+                    copy_word_1 <= {pn_upper, read_index[lane][0], read_index[lane][9:1]};
+                    copy_word_2 <= copy_word_1;
+                    for (i = 0; i < 12; i = i + 1) begin
+                        pn_data_select[lane][i] <= copy_2 & (copy_macro == i % 3);
+                    end
+                    pn_word[lane] <= copy_word_2;
+                end
+
+                assign copy_data[lane] = point_data;
+
+                fde_xform_floor u_copy_floor (
+                    .clk    (clk),
+                    .load   (launch_settings[4 + 2 * lane +: 2]),
+                    .level  (frame_floor),
+                    .data   (point_data),
+                    .sign   ({point_data[35], point_data[35], point_data[17], point_data[17]}),
+                    .active (1'b1),
+                    .below  (copy_below[lane])
+                );
 
                 // equalizing reads of the home store carry a valid of their own
                 reg equalize_valid_1;
@@ -689,33 +741,23 @@ module fde_xform #(
 
                 // write requests, registered a cycle ahead of the data
                 // The data selects have a copy for each quarter of the word, as the read selects.
-                // h' is not copied to P for a frame that subtracted no padding, since P then
-                // holds the frame's CIR, which the rebuild takes instead.
                 wire writing = lane_next[lane] & write_active[lane];
                 wire window_zero = window_active & (write_index[lane] >= {2'd0, window_limit});
-                wire window_copy = copy_active & (write_index[lane] < {2'd0, window_limit});
-                wire [1:0] pn_macro = write_index[lane][0] ? pn_odd_macro : pn_even_macro;
 
                 always @(posedge clk) begin
                     if (!rst_n) begin
                         write_request[lane] <= 6'd0;
-                        pn_request[lane] <= 3'd0;
                     end else begin
                         write_request[lane] <= {6{writing}} & macro_mask(write_store, write_index[lane][0]);
-                        for (i = 0; i < 3; i = i + 1) begin
-                            pn_request[lane][i] <= writing & window_copy & (pn_macro == i[1:0]);
-                        end
                     end
                     write_data_select[lane] <= {4{{6{writing & ~window_zero}} & macro_mask(write_store, write_index[lane][0])}};
-                    for (i = 0; i < 12; i = i + 1) begin
-                        pn_data_select[lane][i] <= writing & window_copy & (pn_macro == i % 3);
-                    end
                     write_word[lane] <= write_index[lane][11:1];
-                    pn_word[lane] <= {pn_upper, write_index[lane][0], write_index[lane][9:1]};
                 end
             end else begin : absent
                 assign lane_result[lane] = 36'd0;
+                assign copy_data[lane] = 36'd0;
                 assign tap_below[lane] = 1'b0;
+                assign copy_below[lane] = 1'b0;
                 assign lane_next[lane] = 1'b0;
                 assign kernel_ahead[lane] = 1'b0;
 
@@ -773,27 +815,27 @@ module fde_xform #(
         for (i = 0; i < 3; i = i + 1) begin
             pn_addr[11 * i +: 11] <= ({11{pn_request[0][i]}} & pn_word[0])
                                    | ({11{pn_request[1][i]}} & pn_word[1]);
-            pn_wdata[36 * i +: 9] <= ({9{pn_data_select[0][i]}} & lane_result[0][8:0])
-                                   | ({9{pn_data_select[1][i]}} & lane_result[1][8:0]);
-            pn_wdata[36 * i + 9 +: 9] <= ({9{pn_data_select[0][3 + i]}} & lane_result[0][17:9])
-                                       | ({9{pn_data_select[1][3 + i]}} & lane_result[1][17:9]);
-            pn_wdata[36 * i + 18 +: 9] <= ({9{pn_data_select[0][6 + i]}} & lane_result[0][26:18])
-                                        | ({9{pn_data_select[1][6 + i]}} & lane_result[1][26:18]);
-            pn_wdata[36 * i + 27 +: 9] <= ({9{pn_data_select[0][9 + i]}} & lane_result[0][35:27])
-                                        | ({9{pn_data_select[1][9 + i]}} & lane_result[1][35:27]);
+            pn_wdata[36 * i +: 9] <= ({9{pn_data_select[0][i]}} & copy_data[0][8:0])
+                                   | ({9{pn_data_select[1][i]}} & copy_data[1][8:0]);
+            pn_wdata[36 * i + 9 +: 9] <= ({9{pn_data_select[0][3 + i]}} & copy_data[0][17:9])
+                                       | ({9{pn_data_select[1][3 + i]}} & copy_data[1][17:9]);
+            pn_wdata[36 * i + 18 +: 9] <= ({9{pn_data_select[0][6 + i]}} & copy_data[0][26:18])
+                                        | ({9{pn_data_select[1][6 + i]}} & copy_data[1][26:18]);
+            pn_wdata[36 * i + 27 +: 9] <= ({9{pn_data_select[0][9 + i]}} & copy_data[0][35:27])
+                                        | ({9{pn_data_select[1][9 + i]}} & copy_data[1][35:27]);
         end
     end
 
     // tap floor
-    // A tap of the window pass below the floor goes to the stores as zero, in store B and in
-    // the PN tail. The clear of each quarter word is registered with the write data, so that
-    // the floor test has a whole cycle from the kernel's output.
+    // A tap of the window pass below the floor goes to store B as zero, and so does a tap of
+    // the CIR's copy to P. The clear of each quarter word is registered with the write data,
+    // so that the floor test has a whole cycle from the kernel's output or the read data.
     reg [23:0] write_keep;
     reg [11:0] pn_keep;
 
     always @(posedge clk) begin
         write_keep <= ~(({24{tap_below[0]}} & write_data_select[0]) | ({24{tap_below[1]}} & write_data_select[1]));
-        pn_keep <= ~(({12{tap_below[0]}} & pn_data_select[0]) | ({12{tap_below[1]}} & pn_data_select[1]));
+        pn_keep <= ~(({12{copy_below[0]}} & pn_data_select[0]) | ({12{copy_below[1]}} & pn_data_select[1]));
     end
 
     genvar quarter;

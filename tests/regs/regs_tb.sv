@@ -14,7 +14,7 @@ module regs_tb;
   // rises.
   localparam int SERVED_WINDOW_CLK = 12;
   localparam logic [31:0] ID_VALUE = 32'h4644_4501;
-  localparam logic [31:0] REV_VALUE = 32'h0000_0202;
+  localparam logic [31:0] REV_VALUE = 32'h0000_0203;
 
   // Clocks
   // clk_ps sets the core clock's mean period; a slow core clock is a second corner for the

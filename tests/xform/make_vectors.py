@@ -15,28 +15,31 @@ STORE_A, STORE_B, STORE_C = 0, 1, 2
 OP_FFT, OP_IFFT, OP_EQUALIZE = 0, 1, 2
 LAST_NONE, LAST_SLICE, LAST_ESTIMATE, LAST_WINDOW = 0, 1, 2, 3
 
-# name, op, home, partner, shifts, zero limit, last op, window, channel, qam, c, scale, floor
+# name, op, home, partner, shifts, zero limit, last op, window, copy, channel, qam, c, scale,
+# floor
 CASES = [
-    ("fft_y", OP_FFT, STORE_A, STORE_B, (1, 1, 1, 1, 1, 1), POINTS, LAST_NONE, 0, 0, 0, 0, 13, 0),
-    ("fft_h", OP_FFT, STORE_C, STORE_B, (0, 0, 0, 0, 0, 0), 595, LAST_NONE, 0, 0, 0, 0, 11, 0),
-    ("equalize", OP_EQUALIZE, STORE_C, STORE_B, (0, 0, 0, 0, 0, 0), POINTS, LAST_NONE, 0, 0, 0,
-     52000, 16, 0),
-    ("ifft_slice16", OP_IFFT, STORE_B, STORE_C, (1, 1, 1, 1, 1, 1), POINTS, LAST_SLICE, 0, 1, 1,
-     0, 15, 0),
-    ("ifft_slice32", OP_IFFT, STORE_B, STORE_C, (1, 1, 1, 1, 1, 1), POINTS, LAST_SLICE, 0, 3, 2,
-     0, 15, 0),
-    ("fft_estimate", OP_FFT, STORE_B, STORE_C, (1, 1, 1, 1, 1, 1), POINTS, LAST_ESTIMATE, 0, 0, 0,
-     300, 14, 0),
-    ("ifft_window", OP_IFFT, STORE_B, STORE_C, (2, 2, 2, 2, 2, 2), POINTS, LAST_WINDOW, 945, 4, 0,
-     0, 17, 0),
-    ("fft_plain0", OP_FFT, STORE_B, STORE_C, (0, 0, 0, 0, 0, 0), POINTS, LAST_NONE, 0, 0, 0, 0, 7,
+    ("fft_y", OP_FFT, STORE_A, STORE_B, (1, 1, 1, 1, 1, 1), POINTS, LAST_NONE, 0, 0, 0, 0, 0, 13,
      0),
-    ("ifft_full", OP_IFFT, STORE_C, STORE_A, (1, 1, 1, 1, 1, 1), POINTS, LAST_NONE, 0, 0, 0, 0,
+    ("fft_h", OP_FFT, STORE_C, STORE_B, (0, 0, 0, 0, 0, 0), 590, LAST_NONE, 595, 1, 1, 0, 0, 11,
+     0),
+    ("equalize", OP_EQUALIZE, STORE_C, STORE_B, (0, 0, 0, 0, 0, 0), POINTS, LAST_NONE, 0, 0, 0,
+     0, 52000, 16, 0),
+    ("ifft_slice16", OP_IFFT, STORE_B, STORE_C, (1, 1, 1, 1, 1, 1), POINTS, LAST_SLICE, 0, 0, 1,
+     1, 0, 15, 0),
+    ("ifft_slice32", OP_IFFT, STORE_B, STORE_C, (1, 1, 1, 1, 1, 1), POINTS, LAST_SLICE, 0, 0, 3,
+     2, 0, 15, 0),
+    ("fft_estimate", OP_FFT, STORE_B, STORE_C, (1, 1, 1, 1, 1, 1), POINTS, LAST_ESTIMATE, 0, 0, 0,
+     0, 300, 14, 0),
+    ("ifft_window", OP_IFFT, STORE_B, STORE_C, (2, 2, 2, 2, 2, 2), POINTS, LAST_WINDOW, 945, 0, 4,
+     0, 0, 17, 0),
+    ("fft_plain0", OP_FFT, STORE_B, STORE_C, (0, 0, 0, 0, 0, 0), POINTS, LAST_NONE, 0, 0, 0, 0, 0,
+     7, 0),
+    ("ifft_full", OP_IFFT, STORE_C, STORE_A, (1, 1, 1, 1, 1, 1), POINTS, LAST_NONE, 0, 0, 0, 0, 0,
      17, 0),
-    ("ifft_mixed", OP_IFFT, STORE_A, STORE_C, (0, 3, 1, 2, 0, 1), 420, LAST_WINDOW, 420, 2, 0, 0,
-     12, 0),
-    ("ifft_window_floor", OP_IFFT, STORE_B, STORE_C, (2, 2, 2, 2, 2, 2), POINTS, LAST_WINDOW, 945, 5,
-     0, 0, 10, 7),
+    ("ifft_mixed", OP_IFFT, STORE_A, STORE_C, (0, 3, 1, 2, 0, 1), 420, LAST_WINDOW, 420, 0, 2, 0,
+     0, 12, 0),
+    ("ifft_window_floor", OP_IFFT, STORE_B, STORE_C, (2, 2, 2, 2, 2, 2), POINTS, LAST_WINDOW, 945,
+     0, 5, 0, 0, 10, 7),
 ]
 
 # The same window pass at every other floor, so that each bit of the decoded mask is tested at
@@ -44,15 +47,23 @@ CASES = [
 # Floors from 10 up take smaller pass shifts, so that their spectrum fits in 18 bits.
 CASES += [
     ("ifft_window_floor%d" % floor, OP_IFFT, STORE_B, STORE_C, (2,) * 6 if floor < 10 else (1,) * 6,
-     POINTS, LAST_WINDOW, 945, 5, 0, 0, 10, floor)
+     POINTS, LAST_WINDOW, 945, 0, 5, 0, 0, 10, floor)
     for floor in range(1, 16) if floor != 7
+]
+
+# The CIR's transform copies its taps to P at every floor, a few taps short of the window, on
+# every channel's P region in turn.
+CASES += [
+    ("fft_h_floor%d" % floor, OP_FFT, STORE_C, STORE_B, (0,) * 6, 940, LAST_NONE, 945, 1,
+     floor % 6, 0, 0, 10, floor)
+    for floor in range(1, 16)
 ]
 
 # Full-scale points with shifts of 0 to 2 drive every pass of both lanes past both bounds of the
 # kernel output, so this case is kept in tests/cases and checked with +saturation.
 SATURATION_CASES = [
     ("kernel_saturation", OP_FFT, STORE_A, STORE_B, (0, 0, 1, 0, 1, 2), POINTS, LAST_NONE, 0, 0, 0,
-     0, 18, 0),
+     0, 0, 18, 0),
 ]
 SATURATION_FOLDER = "kernel_saturation"
 BOUNDS = (131071, -131072)
@@ -109,11 +120,32 @@ def floor_spectrum(rng, floor, window, shifts, scale):
     return re, im
 
 
-def check_floor(name, re, im, window, floor):
-    """The window pass input must decide taps on each floor bound, in both parts and lanes."""
-    _, writes = model.pass_points(5)
+def floor_taps(rng, floor, window, scale):
+    """Taps on both sides of both floor bounds within the window, random points past it."""
+    bound = 1 << floor
+    outside_limit = min(4 * bound, (1 << 17) - 1)
+    taps = []
+    for _ in range(2):
+        draw = rng.random(window)
+        edge = rng.choice(floor_edges(floor), window)
+        inside = rng.integers(-bound, bound, window)
+        outside = rng.integers(bound + 1, outside_limit + 1, window) * rng.choice((-1, 1), window)
+        part = np.where(draw < FLOOR_EDGE_SHARE, edge,
+                        np.where(draw < FLOOR_EDGE_SHARE + FLOOR_INSIDE_SHARE, inside, outside))
+        beyond = random_points(rng, scale)[0][window:]
+        taps.append(np.concatenate([part, beyond]))
+    return taps[0], taps[1]
+
+
+def check_floor(name, re, im, window, floor, pass_index=5):
+    """The taps that meet the floor must decide it on each bound, in both parts and lanes.
+
+    The window pass meets it in the order it writes, the copy in the order the first pass reads.
+    """
+    reads, writes = model.pass_points(pass_index)
+    order = reads if pass_index == 0 else writes
     lane = np.zeros(POINTS, dtype=np.int64)
-    lane[writes[1::2].reshape(-1)] = 1
+    lane[order[1::2].reshape(-1)] = 1
     lane = lane[:window]
     re = re[:window]
     im = im[:window]
@@ -142,11 +174,13 @@ def check_floor(name, re, im, window, floor):
 
 def step_images(case, rng):
     """Initial stores, the PN store before and after, and the store written by every pass."""
-    name, op, home, partner, shifts, zero_limit, last_op, window, chan, qam, c, scale, floor = case
+    name, op, home, partner, shifts, zero_limit, last_op, window, copy, chan, qam, c, scale, floor = case
     stores = [words(*random_points(rng, 18)) for _ in range(3)]
     pn = rng.integers(0, 1 << 36, (3, WORDS), dtype=np.int64)
     pn_initial = pn.copy()
-    if floor:
+    if floor and copy:
+        data = floor_taps(rng, floor, window, scale)
+    elif floor:
         data = floor_spectrum(rng, floor, window, shifts, scale)
     else:
         data = random_points(rng, scale)
@@ -168,6 +202,15 @@ def step_images(case, rng):
     im = im.copy()
     re[zero_limit:] = 0
     im[zero_limit:] = 0
+    if copy:
+        if floor:
+            for line in check_floor(name, re, im, window, floor, pass_index=0):
+                print(line)
+        taps = model.tap_floor(re[:window], im[:window], floor)
+        for n in range(window):
+            macro = (chan + n % 2) % 3
+            address = (chan // 3) * 1024 + (n % 2) * 512 + n // 2
+            pn[macro, address] = words(taps[0][n], taps[1][n])
     for pass_index in range(6):
         re, im = model.transform_pass(re, im, pass_index, op == OP_IFFT, shifts[pass_index])
         target = partner if pass_index % 2 == 0 else home
@@ -185,10 +228,6 @@ def step_images(case, rng):
                 re[window:] = 0
                 im[window:] = 0
                 re, im = model.tap_floor(re, im, floor)
-                for n in range(window):
-                    macro = (chan + n % 2) % 3
-                    address = (chan // 3) * 1024 + (n % 2) * 512 + n // 2
-                    pn[macro, address] = words(re[n], im[n])
         passes.append((target, words(re, im)))
     return stores, pn_initial, pn, passes
 
@@ -227,7 +266,7 @@ def write_cases(folder, cases, seed, note, saturating=False):
     with open(os.path.join(folder, "cases.txt"), "w") as listing:
         listing.write("# %s\n" % note)
         for case in cases:
-            name, op, home, partner, shifts, zero_limit, last_op, window, chan, qam, c, _, floor = case
+            name, op, home, partner, shifts, zero_limit, last_op, window, copy, chan, qam, c, _, floor = case
             stores, pn_initial, pn, passes = step_images(case, rng)
             if saturating:
                 for line in check_bounds(name, passes):
@@ -239,9 +278,9 @@ def write_cases(folder, cases, seed, note, saturating=False):
             write_image(os.path.join(folder, name + "_passes.hex"), expected, note)
             shift_field = sum(s << (2 * p) for p, s in enumerate(shifts))
             targets = "".join(str(target) for target, _ in passes)
-            line = "%s %d %d %d %d %d %d %d %d %d %d %d %s" % (
-                name, op, home, partner, shift_field, zero_limit, last_op, window, chan, qam, c,
-                len(passes), targets)
+            line = "%s %d %d %d %d %d %d %d %d %d %d %d %d %s" % (
+                name, op, home, partner, shift_field, zero_limit, last_op, window, copy, chan, qam,
+                c, len(passes), targets)
             if floor:
                 line += " %d" % floor
             listing.write(line + "\n")

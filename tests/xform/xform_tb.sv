@@ -22,6 +22,7 @@ module xform_tb;
     reg  [11:0]  step_zero_limit = 12'd3780;
     reg  [1:0]   step_last_op = 2'd0;
     reg  [9:0]   step_window = 10'd0;
+    reg          step_copy = 1'b0;
     reg  [3:0]   frame_floor = 4'd0;
     reg  [2:0]   step_chan = 3'd0;
     reg  [1:0]   step_qam = 2'd0;
@@ -53,7 +54,7 @@ module xform_tb;
         .step_last_op    (step_last_op),
         .step_window     (step_window),
         .frame_floor     (frame_floor),
-        .pad_from_cir    (1'b0),
+        .step_copy       (step_copy),
         .step_chan       (step_chan),
         .step_qam        (step_qam),
         .step_mmse_c     (step_mmse_c),
@@ -276,7 +277,7 @@ module xform_tb;
 
     task automatic run_case(input string folder, input string name, input int op, input int home,
                             input int partner, input int shift_field, input int zero_limit, input int last_op,
-                            input int window, input int chan, input int qam, input longint mmse_c,
+                            input int window, input int copy, input int chan, input int qam, input longint mmse_c,
                             input int floor, input int passes, input string targets, input bit corrupt);
         int case_errors = 0;
         longint launch_edge;
@@ -305,6 +306,7 @@ module xform_tb;
         step_zero_limit = zero_limit[11:0];
         step_last_op = last_op[1:0];
         step_window = window[9:0];
+        step_copy = copy[0];
         step_chan = chan[2:0];
         step_qam = qam[1:0];
         step_mmse_c = mmse_c[31:0];
@@ -331,9 +333,9 @@ module xform_tb;
                     done_edge = cycle;
                 end
 
-                // The floor is loaded when the window pass is launched, so a later change of
-                // frame_floor must not reach the taps of this step.
-                if (p == 5 && edge_count == 4) begin
+                // The floor is loaded when the copy pass or the window pass is launched, so a
+                // later change of frame_floor must not reach the taps of this step.
+                if ((p == 0 && copy != 0 || p == 5) && edge_count == 4) begin
                     frame_floor <= ~floor[3:0];
                 end
             end
@@ -424,7 +426,7 @@ module xform_tb;
         string targets;
         string line;
         int file;
-        int op, home, partner, shift_field, zero_limit, last_op, window, chan, qam, passes, floor;
+        int op, home, partner, shift_field, zero_limit, last_op, window, copy, chan, qam, passes, floor;
         longint mmse_c;
         bit corrupt;
 
@@ -458,16 +460,16 @@ module xform_tb;
             end
             // a floor, when the case has one, ends the line
             floor = 0;
-            if ($sscanf(line, "%s %d %d %d %d %d %d %d %d %d %d %d %s %d", name, op, home, partner, shift_field,
-                        zero_limit, last_op, window, chan, qam, mmse_c, passes, targets, floor) != 14
-                && $sscanf(line, "%s %d %d %d %d %d %d %d %d %d %d %d %s", name, op, home, partner, shift_field,
-                           zero_limit, last_op, window, chan, qam, mmse_c, passes, targets) != 13) begin
+            if ($sscanf(line, "%s %d %d %d %d %d %d %d %d %d %d %d %d %s %d", name, op, home, partner, shift_field,
+                        zero_limit, last_op, window, copy, chan, qam, mmse_c, passes, targets, floor) != 15
+                && $sscanf(line, "%s %d %d %d %d %d %d %d %d %d %d %d %d %s", name, op, home, partner, shift_field,
+                           zero_limit, last_op, window, copy, chan, qam, mmse_c, passes, targets) != 14) begin
                 $display("cannot read the case line: %s", line);
                 errors++;
                 continue;
             end
             if (only == "" || only == name) begin
-                run_case(folder, name, op, home, partner, shift_field, zero_limit, last_op, window, chan, qam,
+                run_case(folder, name, op, home, partner, shift_field, zero_limit, last_op, window, copy, chan, qam,
                          mmse_c, floor, passes, targets, corrupt);
             end
         end
