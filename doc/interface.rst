@@ -144,8 +144,9 @@ changes nothing. Reserved bits read as zero.
 address                name  access  fields
 =====================  ====  ======  =========================================================
 0x000                  CTRL  RW      bit 0 ENABLE: new bursts are taken while set;
-                                     bits 11:8 FLOOR: taps of h' whose parts both lie in
-                                     [-2^FLOOR, 2^FLOOR) are cleared, 0 clears none
+                                     bits 11:8 FLOOR: taps of h' and of the CIR whose
+                                     parts both lie in [-2^FLOOR, 2^FLOOR) are cleared,
+                                     0 clears none
                                      (version 1.1 and later; reserved in 1.0)
 0x004                  STAT  RW1C    bit 0 FRAME_LENGTH, bit 1 CIR_LENGTH, bit 2 CHANNEL,
                                      bit 3 PN_CODE, bit 4 CIR_LATE (sticky, write 1 to clear);
@@ -156,7 +157,7 @@ address                name  access  fields
                                      dropped burst never sets it.
 0x008                  ID    RO      0x4644_4501
 0x00C                  EPS   RW      epsilon of the channel refinement, unsigned
-0x014                  REV   RO      bits 15:8 major and 7:0 minor revision, 0x0000_0202
+0x014                  REV   RO      bits 15:8 major and 7:0 minor revision, 0x0000_0203
                                      (version 2.0 and later; unmapped in 1.x)
 0x100 + 0x10 c         CFG   RW      channel c (0 to 5): bits 1:0 QAM (0 4-QAM, 1 16-QAM,
                                      2 32-QAM, 3 64-QAM)
@@ -174,12 +175,13 @@ address                name  access  fields
 
 ID reads the same in every release, since drivers match it whole. Software tells the releases
 apart by REV and FLOOR: 1.0 and 1.1 answer a read of REV with ERROR, as any unmapped address,
-2.0 returns 0x0000_0200, 2.1 returns 0x0000_0201 and 2.2 returns 0x0000_0202. Of the two 1.x
-releases, only 1.1 reads back a FLOOR that was written. The function of 2.0 and 2.1 is that of
-1.1. Release 2.2 rebuilds the padding from the frame headers of GB 20600-2006, on both rails,
-and a frame that subtracts no padding rebuilds the next one from its own CIR (Specification,
-Padding and Front end). The minor revision is held by tie cells that a metal-only fix can
-rewire, so such a fix of 2.2 reads as 0x0000_0203 or later.
+2.0 returns 0x0000_0200, 2.1 0x0000_0201, 2.2 0x0000_0202 and 2.3 0x0000_0203. Of the two
+1.x releases, only 1.1 reads back a FLOOR that was written. The function of 2.0 and 2.1 is that
+of 1.1. Release 2.2 rebuilds the padding from the frame headers of GB 20600-2006, on both
+rails, and a frame that subtracts no padding rebuilds the next one from its own CIR. From 2.3
+every frame rebuilds it from its own CIR, never from h' (Specification, Padding and Front end).
+The minor revision is held by tie cells that a metal-only fix can rewire, so such a fix takes a
+minor revision that no release has used, 0x0000_0204 or later for a fix of 2.3.
 
 All registers but ID and REV reset to zero on a core reset. Clearing ENABLE stops new bursts
 from being taken, and a burst already begun runs to its ``fr_last``. A frame in the block runs

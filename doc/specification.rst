@@ -2,16 +2,15 @@
 rockfish-fde: frequency-domain equalizer
 ===========================================
 
-:Version: 2.2
+:Version: 2.3
 
 The block equalizes the DTMB single-carrier frames of six receiver channels, one frame at a
 time, in fixed slots. For each frame it folds the PN padding onto the frame head, transforms
 the frame and the channel impulse response (CIR) with a 3780-point prime-factor FFT, applies an
 MMSE weight per bin, slices to the channel's QAM grid, refines the channel estimate once from
 those decisions, equalizes again with the refined estimate and sends the 3780 symbols east
-exactly 96,000 core cycles after the frame's first sample was taken. The refined impulse
-response also rebuilds the padding that the channel's next frame subtracts, and a frame that
-subtracted no padding rebuilds it from its own CIR.
+exactly 96,000 core cycles after the frame's first sample was taken. Each frame also rebuilds,
+from its own CIR, the padding that the channel's next frame subtracts.
 
 The level is flat and named ``fde``. Ports, registers and stream rules are in
 :doc:`interface`. The reference model in ``model/`` is bit-exact with the RTL at every stored
@@ -151,9 +150,8 @@ and their two writes must fall in different banks:
 The model checks every two-a-cycle access of every step exhaustively against this bank
 function.
 
-The PN store P holds each channel's padding q (up to 945 samples), and the taps that the
-padding is rebuilt from (h', or the CIR of a frame that subtracted no padding) until the
-rebuild has read them. Channel c keeps its even samples in macro c mod 3 and its odd
+The PN store P holds each channel's padding q (up to 945 samples), and the frame's CIR taps
+that the padding is rebuilt from, from step 2 until the rebuild has read them. Channel c keeps its even samples in macro c mod 3 and its odd
 samples in macro (c + 1) mod 3. The word address is ``(c div 3) * 1024 + (n mod 2) * 512 +
 n div 2``, so each macro holds four regions of 512 words and no two channels share one.
 
@@ -256,16 +254,18 @@ Tap floor
 =========
 
 The refined estimate h' carries the noise of H' in every one of its L taps, while a channel has
-a handful of paths. In version 1.0 that noise came back twice: in H'', which the second
-equalization divides by, and in the rebuilt padding, where PN420 and PN945 carry it at twice the
-body's power over up to 945 taps. In PN945 the refined output was then worse than the first
+a handful of paths, and the correlator's CIR carries its own estimation noise in every tap. The
+noise of h' comes back in H'', which the second equalization divides by, and the noise of the
+CIR in the rebuilt padding, where PN420 and PN945 carry it at twice the body's power over up to
+945 taps. In version 1.0, without a floor, the refined output in PN945 was worse than the first
 equalization.
 
-From version 1.1 the last pass of step 6 clears every tap of h' whose I and Q parts both lie in
-[-2^n, 2^n) before it is written to B and to P, where n is the FLOOR field of CTRL. In terms of
-the bits, a tap is cleared when bits 17 down to n of each part all equal its sign bit. FLOOR = 0,
-the reset value, clears no tap, which is the behaviour of version 1.0. Taps at n >= L are zeroed
-as before, so the floor only acts below L. FLOOR is taken at the frame's first beat, as CFG, SIG
+The tap floor clears every tap whose I and Q parts both lie in [-2^n, 2^n), where n is the
+FLOOR field of CTRL. It acts twice in a frame: on h' in the last pass of step 6, before h' is
+written to B, and on the CIR in the first pass of step 2, before the taps are written to P for
+the padding rebuild. In terms of the bits, a tap is cleared when bits 17 down to n of each part
+all equal its sign bit. FLOOR = 0, the reset value, clears no tap. Taps at n >= L are zeroed
+anyway, so the floor only acts below L. FLOOR is taken at the frame's first beat, as CFG, SIG
 and EPS are.
 
 At the scale of h (a tap of 1.0 is 2^14), FLOOR = 7 clears a tap whose parts are both below
@@ -278,35 +278,39 @@ gain at 45 degrees has parts of 11,585). For a channel whose taps are all below 
 symbols and the padding are then zero. Since h' holds parts up to 8.0, a tap of a path above
 unit gain can still pass the floor.
 
-The refinement check (``model/refinement.py``) runs eight channels for twelve frames each and
-compares frames 4 to 11 against the symbols sent. Three have the bench's three to eight paths
-within L / 2, two have paths within 595 and 945 taps, and three have a diffuse tail:
+The refinement check (``model/refinement.py``) runs eight channels for twelve frames each, with
+a CIR 25 dB off, and compares frames 4 to 11 against the symbols sent. Three have the bench's
+three to eight paths within L / 2, two have paths within 595 and 945 taps, and three have a
+diffuse tail. The figures are from the checks of record r28:
 
 =================================  ================  ==================  ==================
 channel                            first, FLOOR = 0  refined, FLOOR = 0  refined, FLOOR = 7
 =================================  ================  ==================  ==================
-PN420 16-QAM, 3 paths in 136 taps  -21.94 dB         -24.03 dB           -25.78 dB
-PN595 64-QAM, 4 paths in 207       -19.90 dB         -21.09 dB           -25.71 dB
-PN945 16-QAM, 4 paths in 94        -16.63 dB         -15.37 dB           -23.15 dB
-PN595 16-QAM, 4 paths in 561       -21.80 dB         -23.52 dB           -25.61 dB
-PN945 16-QAM, 7 paths in 844       -18.12 dB         -17.11 dB           -24.73 dB
-PN420 16-QAM, diffuse, 210         -22.22 dB         -24.30 dB           -25.36 dB
-PN595 64-QAM, diffuse, 297         -23.24 dB         -25.91 dB           -27.22 dB
-PN945 16-QAM, diffuse, 472         -18.67 dB         -17.52 dB           -24.34 dB
+PN420 16-QAM, 3 paths in 136 taps  -21.70 dB         -23.48 dB           -25.84 dB
+PN595 64-QAM, 4 paths in 207       -19.81 dB         -20.91 dB           -25.80 dB
+PN945 16-QAM, 4 paths in 94        -18.54 dB         -19.21 dB           -23.22 dB
+PN595 16-QAM, 4 paths in 561       -21.73 dB         -23.28 dB           -25.65 dB
+PN945 16-QAM, 7 paths in 844       -20.38 dB         -20.86 dB           -24.86 dB
+PN420 16-QAM, diffuse, 210         -21.99 dB         -23.86 dB           -25.33 dB
+PN595 64-QAM, diffuse, 297         -23.04 dB         -25.35 dB           -27.17 dB
+PN945 16-QAM, diffuse, 472         -21.19 dB         -21.65 dB           -24.49 dB
 =================================  ================  ==================  ==================
 
 With FLOOR = 7 the first equalization gains too, as the padding that it subtracts is cleaner
-(PN945 over 94 taps: -19.54 dB), and the refinement gains 2.34 to 5.46 dB in every channel.
-No tap of a path at -30 dB of the channel's power or more was cleared in these runs. The
-padding residue in the frame head (``model/padding_residue.py``) goes from 15.7 to 34.8 dB
-below the body in PN945.
+(PN945 over 94 taps: -19.57 dB), and the refinement gains 2.44 to 5.54 dB over the first
+equalization in every channel, against 0.46 to 2.31 dB at FLOOR = 0. No tap of a path at -30 dB
+of the channel's power or more was cleared in these runs. The padding residue check
+(``model/padding_residue.py``) leaves 28.8 to 45.7 dB between the body and what is left of the
+padding in the frame head over its eight channels, the diffuse ones being the worst.
 
-The test reads the kernel's output in the cycle that it is written, and the clear of each
-quarter word is registered alongside the write data and applied on the way to the stores, so
-the schedule and the latency are those of version 1.0. Each lane decodes the frame's FLOOR into
-the mask of bits that must equal the sign when a pass is launched, on a launch pulse of its own.
-The test compares each part's 17 lower bits with its sign, so the kernel gives the two signs a
-copy of their own (``out_sign``), and the output flops keep within 32 loads (record r20).
+The test on h' reads the kernel's output in the cycle that it is written, and the clear of
+each quarter word is registered alongside the write data and applied on the way to the stores,
+so the schedule and the latency are those of version 1.0. The copy to P is tested the same way
+on the read data of step 2's first pass, by a second test in each lane. Each lane decodes the
+frame's FLOOR into the mask of bits that must equal the sign when a pass is launched, on a
+launch pulse of its own. The test compares each part's 17 lower bits with its sign, so the
+kernel gives the two signs a copy of their own (``out_sign``), and the output flops keep within
+32 loads (record r20).
 
 Front end
 =========
@@ -323,25 +327,19 @@ q is zero for the first frame of a channel after a core reset, after a change of
 channel's PN mode, and after any framing error on that channel. Missing samples of a short
 burst count as zero, and samples past 3780 + L are dropped.
 
-A frame that subtracted a padding rebuilds the next one from its refined taps h'. A frame that
-subtracted none rebuilds it from its own stored CIR instead: the L taps as stored for step 2
-(12-bit taps times 2^4), cleared by the tap floor of CTRL as h' would be. The front end
-writes them to P as they arrive. Taps that never arrive leave P as it was, where the model
-counts them as zero; that happens only with a CIR fault, after which PAD_VALID is clear and
-the padding is not used. Such a frame keeps the whole response of the header on its head. With strong echoes
-most of its decisions are then wrong, and so are h' and every padding rebuilt from it
-afterwards, while the correlator's CIR is not affected.
+Every frame rebuilds the next frame's padding from its own CIR: the L taps as stored for step
+2 (12-bit taps times 2^4), cleared by the tap floor of CTRL. The first pass of step 2 writes
+them to P as it reads them, and taps that did not arrive are written as zero. The padding
+never depends on the frame's decisions, so a frame whose decisions are wrong, because of a fade,
+a burst of noise or a padding that was cleared, passes no error on to the next frame. Only a
+CIR that is wrong, or a channel that changes between frames, leaves a wrong padding, and it
+lasts one frame.
 
-A channel therefore needs one frame after its padding is cleared, when its CIR is good enough
-for its QAM mode. The frame that subtracts no padding can have many wrong symbols. In the
-model's symbol check (record r25) every channel is free of wrong symbols from the next frame
-on, in every PN mode: 24 random channels, eight a PN mode, each with five paths below L, echoes
-1 to 8 dB under the main path and 16-QAM, with the exact CIR or a CIR 25 dB off. The limits of
-that statement were seen in longer runs of the same check. Over 72 such channels and ten frames,
-three channels with the CIR 25 dB off still had a few wrong symbols in one or two later frames
-(3 to 97 in all). In 64-QAM with a CIR 25 dB off such channels do not settle, because the first
-equalization reaches only about 18 dB and already leaves wrong decisions. With the exact CIR
-they settle after one frame in 64-QAM as well.
+A frame that subtracts no padding keeps the whole response of the header on its head, and with
+strong echoes most of its decisions are wrong. A channel therefore needs one frame after its
+padding is cleared, when its CIR is good enough for its QAM mode, and after a frame that is
+disturbed on air the next frame is clean again. After a change of the channel's paths the
+first frame subtracts the padding of the old paths, and the channel needs one more frame.
 
 Missing body samples are not written. The FFT of y~ instead reads every index at or above
 ``max(L, min(2 b, 3780))`` as zero, where b is the number of beats taken, and head pairs that
@@ -450,23 +448,23 @@ latency and turnaround. A pass that ends in the equalizer takes 1,952.
 ====  =================================================  ================  =======  =======
 step  work                                               stores            start    end
 ====  =================================================  ================  =======  =======
-0     body to A, head minus q to B, padding onto the     P -> A, B; C, P   0        2,372
-      head from B into A; CIR to C, and to P if the
-      frame subtracts no padding
+0     body to A, head minus q to B, padding onto the     P -> A, B; C      0        2,372
+      head from B into A; CIR to C
 1     FFT of y~ (Y rests in A)                           A <-> B           2,372    13,892
-2     FFT of the CIR, reads at n >= L or past the taps   C <-> B           13,892   25,412
-      received return zero (H rests in C)
+2     FFT of the CIR, reads at n >= L or past the taps   C <-> B, P        13,892   25,412
+      received return zero (H rests in C); the first
+      pass also writes taps n < L, under the floor as
+      zero, to the channel's P region
 3     equalize X = Y H* / (\|H\|^2 + sigma^2)            A, C -> B         25,412   27,364
 4     IFFT of X, slicer on the last pass (x^ in B)       B <-> C           27,364   38,884
 5     FFT of x^, last pass forms H' with Y from A        B <-> C, A        38,884   50,436
-6     IFFT of H', taps n >= L and taps under the floor   B <-> C, P        50,436   61,956
-      zeroed, taps n < L also written to the channel's
-      P region as h' if the frame subtracted a padding
+6     IFFT of H', taps n >= L and taps under the floor   B <-> C           50,436   61,956
+      zeroed (h')
 7     FFT of h' (H'' rests in B)                         B <-> C           61,956   73,476
 8     equalize X' = Y H''* / (\|H''\|^2 + sigma^2)       A, B -> C         73,476   75,428
 9     IFFT of X' (x' rests in C)                         C <-> A           75,428   86,948
-10    padding rebuild q = pn (*) h mod L from the taps   P -> B -> P       75,428   about
-      h in P, q to B, then copied to P                                              90,400
+10    padding rebuild q = pn (*) h mod L from the CIR    P -> B -> P       75,428   about
+      taps h in P, q to B, then copied to P                                         90,400
 11    output of 3,780 symbols                            C                 96,000   99,780
 ====  =================================================  ================  =======  =======
 
