@@ -89,33 +89,44 @@ class Link:
     def sigma2(self):
         return int(round((1 << 28) * 10 ** (-self.snr_db / 10)))
 
+    def through(self, air):
+        """The air stream as the channel delivers it, before noise."""
+        return np.convolve(air, self.taps)[:air.size]
+
     def bursts(self, frames):
-        """Received bursts for a list of (pn_mode, qam, symbol gain) frames sent back to back.
+        """Received bursts for (pn_mode, qam, symbol gain[, noise]) frames sent back to back.
 
         On air every body is preceded and followed by the header of its own mode, chip c sent
         as c (1 + j) times the mode's amplitude, and a burst is the body with the L samples
-        after it.
+        after it. noise is the noise per rail in 12-bit units on the frame's burst, one level
+        or one for each of its samples; without it the link's own level applies.
         """
         air = []
         sent = []
-        for index, (pn_mode, qam, gain) in enumerate(frames):
+        deviation = np.sqrt(SIGNAL_POWER * 10 ** (-self.snr_db / 10) / 2)
+        levels = []
+        for index, frame in enumerate(frames):
+            pn_mode, qam, gain = frame[:3]
+            noise = frame[3] if len(frame) > 3 else deviation
             chips = header_symbols(pn_mode)
             symbols = qam_symbols(self.rng, qam, fm.POINTS)
             sent.append(symbols)
             if index == 0:
                 air.append(chips.astype(complex))
+                levels.append(np.full(chips.size, deviation))
             air.append(gain * (symbols[0] + 1j * symbols[1]))
             air.append(chips.astype(complex))
+            levels.append(np.broadcast_to(np.asarray(noise, dtype=float), fm.POINTS + chips.size))
         air = np.concatenate(air)
-        received = np.convolve(air, self.taps)[:air.size]
-        deviation = np.sqrt(SIGNAL_POWER * 10 ** (-self.snr_db / 10) / 2)
-        received += deviation * (self.rng.normal(size=air.size)
-                                 + 1j * self.rng.normal(size=air.size))
+        received = self.through(air)
+        received += np.concatenate(levels) * (self.rng.normal(size=air.size)
+                                              + 1j * self.rng.normal(size=air.size))
         received_re, received_im = to_12bit(received)
 
         result = []
         position = fm.PN_LENGTHS[frames[0][0]]
-        for (pn_mode, _, _), symbols in zip(frames, sent):
+        for frame, symbols in zip(frames, sent):
+            pn_mode = frame[0]
             count = fm.POINTS + fm.PN_LENGTHS[pn_mode]
             extra = min(64, received_re.size - position - count)
             result.append(dict(re=received_re[position:position + count + extra],
@@ -181,6 +192,8 @@ class Run:
         self.files = {}
         self.frames = 0
         self.results = []
+        # channel: the one frame of it, counted from the channel's first, meant to go wrong
+        self.disturbed = {}
 
     def note(self, text):
         self.events.append("# " + text)
@@ -580,6 +593,10 @@ EXACT_SIG = 40000
 EXACT_EPS = 20000
 EXACT_NOISE = 5.0
 
+# heavy noise on one frame of the echo channel
+DISTURBED_FRAME = 3
+DISTURBED_NOISE = 40.0
+
 
 def padding():
     run = Run("padding", 112)
@@ -595,10 +612,14 @@ def padding():
     run.program(channels, EXACT_EPS)
     run.write(fm.REGISTER_CTRL, 0x701)
     run.note("PN945 16-QAM on channel 3 with echoes across the whole header and the exact CIR,")
-    run.note("five frames from reset; the first subtracts no padding and rebuilds the next from")
-    run.note("its CIR")
-    for burst in echo_link.bursts([(2, 1, 1.0)] * 5):
-        run.frame(3, burst, cir=echo_link.cir(945), cir_delay=2400)
+    run.note(f"eight frames from reset, frame {DISTURBED_FRAME} with {DISTURBED_NOISE:.0f} LSB of "
+             "noise a rail; every frame rebuilds")
+    run.note("the next one's padding from its own CIR, so the frames after the noisy one are clean")
+    frames = [(2, 1, 1.0)] * 8
+    frames[DISTURBED_FRAME] = (2, 1, 1.0, DISTURBED_NOISE)
+    run.disturbed[3] = DISTURBED_FRAME
+    for burst in echo_link.bursts(frames):
+        run.frame(3, burst, cir=echo_link.cir(945), cir_delay=1000)
     run.note("64-QAM over three paths in 14 taps with the exact CIR, frames back to back:")
     run.note("six in PN945 on channel 0, then three in PN420 on channel 1 and three in PN595")
     run.note("on channel 2, each after the first subtracting the padding of the frame before")
