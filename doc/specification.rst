@@ -341,6 +341,23 @@ padding is cleared, when its CIR is good enough for its QAM mode, and after a fr
 disturbed on air the next frame is clean again. After a change of the channel's paths the
 first frame subtracts the padding of the old paths, and the channel needs one more frame.
 
+The model's symbol check (``model/symbol_check.py``, in ``make checks``) judges x' against the
+symbols sent. In the bench run ``padding`` the PN945 16-QAM channel over echoes at 310, 620 and
+930 chips has no wrong symbol from its second frame on except in its fourth, which is sent with
+40 LSB of noise a rail. Over random channels with five paths below L, 16-QAM and the exact CIR,
+eight a case and PN mode, one frame of eight disturbed by 30 or 60 LSB of noise a rail or by 100
+samples of 600 LSB on its head leaves every later frame clean, and after a change of the paths
+every frame from the second is clean (record r28). Without a disturbance every channel is clean
+from its second frame, with the exact CIR or a CIR 25 dB off.
+
+The limits of these statements were seen in longer runs of the same check (record r28). A CIR
+25 dB off leaves a padding residue of its own, and with ``--channels 72 --frames 10`` 6 of the
+108 such 16-QAM channels had wrong symbols in one later frame (2 to 786), where 2.2's design
+gave 7. In 64-QAM (``--qam 3 --channels 24 --frames 10``) no channel with a CIR 25 dB off is
+clean, because the first equalization reaches only about 18 dB. With the exact CIR the 64-QAM
+channels are clean from their second frame, but for one wrong symbol in the seventh frame of
+one PN420 channel, as in 2.2.
+
 Missing body samples are not written. The FFT of y~ instead reads every index at or above
 ``max(L, min(2 b, 3780))`` as zero, where b is the number of beats taken, and head pairs that
 never arrive are written to store B as ``sat(0 - q[n])`` ahead of the padding phase.
@@ -1223,9 +1240,9 @@ r27). None of these four changes any output port in any cycle:
   at every FLOOR from 1 to 15, and ``tests/xform/plant.sh floor_mask``, the same fault in every
   low bit, fails it at FLOOR 3.
 
-In the first draw of 2.2 (record r25) bit 3 of FLOOR stuck at 0 in the front end's floor on the
-CIR survived as well, since no run built a padding from the CIR at FLOOR 8 or more. The bench run
-``padding`` now ends with two such frames at FLOOR 9 and catches it.
+A padding built from a CIR at FLOOR 8 or more is tested by the two PN420 frames at FLOOR 9 at
+the end of the bench run ``padding``, which were added when bit 3 of FLOOR stuck at 0 in the
+floor on the CIR survived the first draw of 2.2 (record r25).
 
 With each of the first three mutants on, all eleven bench runs of 1.1, with ``scan_en`` low and
 again with it held high, gave the same value on every output in every ``clk`` and ``hclk`` cycle
