@@ -428,6 +428,7 @@ module fde_xform #(
                 reg  [4:0]  point_twiddle_sin_low;
                 reg  [4:0]  point_twiddle_sin_high;
                 reg  [35:0] point_data;
+                reg  [3:0]  point_sign;
                 reg  [35:0] spectrum_data;
                 reg  [35:0] bank_data;
                 reg  [35:0] bank_spectrum;
@@ -474,8 +475,11 @@ module fde_xform #(
                     end
                 end
 
+                // The floor test of the copy takes the signs from copies of their own, as the
+                // signs reach 17 gates each.
                 always @(posedge clk) begin
                     point_data <= bank_data;
+                    point_sign <= {{2{bank_data[35]}}, {2{bank_data[17]}}};
                     spectrum_data <= bank_spectrum;
                 end
 
@@ -522,7 +526,7 @@ module fde_xform #(
                     .load   (launch_settings[4 + 2 * lane +: 2]),
                     .level  (frame_floor),
                     .data   (point_data),
-                    .sign   ({point_data[35], point_data[35], point_data[17], point_data[17]}),
+                    .sign   (point_sign),
                     .active (1'b1),
                     .below  (copy_below[lane])
                 );
