@@ -31,6 +31,29 @@ set_dont_use $flow_dont_use
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
     -max_skew $clock_max_skew -max_slew $clock_max_slew
 
+# root buffers at their pins
+# The tree builder places a root buffer among its loads, which in one layout left hclk's
+# buffer 13 um from its pin and the pin at 4.3 fF. Each root buffer is moved into the row at
+# its pin, and the detailed placement below takes it to the nearest free site.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach clock_port {clk hclk} {
+    set pin_box [[$block findBTerm $clock_port] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    foreach iterm [[$block findNet $clock_port] getITerms] {
+        set buffer [$iterm getInst]
+        set master [$buffer getMaster]
+        if {[$pin_box yMin] > ([$core yMin] + [$core yMax]) / 2} {
+            set row_y [expr {[$core yMax] - [$master getHeight]}]
+        } else {
+            set row_y [$core yMin]
+        }
+        $buffer setLocation [expr {$pin_x - [$master getWidth] / 2}] $row_y
+        $buffer setPlacementStatus PLACED
+        puts "root buffer [$buffer getName] of $clock_port moved to its pin"
+    }
+}
+
 # port budgets from the tree
 # The port delays count from the mean clock arrival at the registers, which only now exists,
 # so the constraints are read again.
