@@ -280,9 +280,9 @@ module fde_frontend (
         end
     end
 
-    // q is used only when the channel's padding was rebuilt in this PN mode. A frame that
-    // subtracts none has its whole header response on the head, so its padding is rebuilt
-    // from its own CIR, which is written to the channel's P region in place of h'.
+    // q is used only when the channel's padding was rebuilt in this PN mode, and is zero
+    // otherwise. Every frame's padding is rebuilt from its own CIR, which the transform
+    // engine copies to the channel's P region in step 2.
     reg       chan_pad_valid;
     reg [1:0] chan_last_pn;
 

@@ -1,7 +1,7 @@
 `include "fde_defs.vh"
 
-// Padding rebuild for one channel: the sums S[m] of pn[(m - n) mod L] h'[n] over n, mapped to
-// q[m] by the mode's chip rails. Each cycle two taps of h' come from the channel's P region, and
+// Padding rebuild for one channel: the sums S[m] of pn[(m - n) mod L] h[n] over n, mapped to
+// q[m] by the mode's chip rails. Each cycle two CIR taps come from the channel's P region, and
 // 32 accumulators add them with their own two chips from a 33-chip window that slides two chips
 // a step. Accumulator pair p starts each group of 32 outputs p steps after pair 0, so one pair
 // finishes a cycle and goes to store B through the rail and rounding stages, while a second
