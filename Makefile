@@ -65,7 +65,7 @@ ci: function checks place fanout fpcheck early equiv
 function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(or $(JOBS),14)
 
-# the project's own checks: model, unit testbenches, four-state reset run
+# the project's own checks: model, unit testbenches, four-state reset run, store comparison
 checks:
 	scripts/own_check.sh model python3 model/test_model.py
 	scripts/own_check.sh banks python3 model/check_banks.py
@@ -77,6 +77,7 @@ checks:
 	scripts/own_check.sh units tests/units/run.sh
 	scripts/own_check.sh registers tests/regs/run.sh
 	scripts/own_check.sh xcheck tests/xcheck/run.sh
+	scripts/own_check.sh smoke env DUMP=1 tests/smoke/run.sh tests/cases/pn945
 	scripts/own_check.sh pin_caps tests/handoff/run.sh
 
 # trial synthesis at one lane, for the cell count only

@@ -87,18 +87,19 @@ def check_passes(check):
             check.covers(name + " reads", np.concatenate(reads), np.arange(fm.POINTS))
             check.covers(name + " writes", np.concatenate(writes), np.arange(fm.POINTS))
 
-    # fused last passes
+    # fused last pass
     _, writes = fm.lane_order(5)
     check.pairs("step 5 last pass", "writes", *writes, check.bank)
     check.pairs("step 5 last pass", "Y reads", *writes, check.bank)
+
+    # the CIR's copy to P in the first pass of step 2, in read order
+    reads, _ = fm.lane_order(0)
     for length in fm.PN_LENGTHS.values():
-        lane0, lane1 = (np.where((w >= 0) & (w < length), w, -1) for w in writes)
-        check.covers(f"h' copy PN{length}", np.concatenate([lane0, lane1]), np.arange(length))
+        lane0, lane1 = (np.where((r >= 0) & (r < length), r, -1) for r in reads)
+        check.covers(f"CIR copy PN{length}", np.concatenate([lane0, lane1]), np.arange(length))
         for channel in range(CHANNELS):
-            timeline = f"step 6 last pass PN{length} channel {channel}"
-            check.pairs(timeline, "writes", *writes, check.bank)
-            check.pairs(timeline, "h' copy to P", lane0, lane1,
-                        lambda n, c=channel: check.pn_macro(c, n))
+            check.pairs(f"step 2 first pass PN{length} channel {channel}", "CIR copy to P",
+                        lane0, lane1, lambda n, c=channel: check.pn_macro(c, n))
 
 
 def check_frontend(check):

@@ -124,7 +124,7 @@ module fde_smoke_tb;
           fail($sformatf("macro %0d asked for by two units (%b %b %b %b)", m,
                          frontend_ce[m], xform_ce[m], padding_ce[m], output_ce[m]));
       check_bus("frontend", frontend_ce, {u_dut.frontend_pn_addr, u_dut.frontend_wk_addr},
-                {u_dut.frontend_pn_wdata, u_dut.frontend_wk_wdata});
+                {108'd0, u_dut.frontend_wk_wdata});
       check_bus("xform", xform_ce, {u_dut.xform_pn_addr, u_dut.xform_wk_addr},
                 {u_dut.xform_pn_wdata, u_dut.xform_wk_wdata});
       check_bus("padding", padding_ce, {u_dut.padding_pn_addr, u_dut.padding_wk_addr},
