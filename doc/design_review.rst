@@ -435,3 +435,71 @@ found in the RTL. The reviewer reported the faults below.
      - low
      - The statement is bounded to the channels and QAM modes that the check ran.
      - ``model/symbol_check.py`` and its longer runs (record r25).
+
+Release 2.3: the padding from every frame's CIR
+===============================================
+
+Release 2.3 rebuilds every frame's padding from its own CIR, cleared by the tap floor, in place
+of h' (specification, Front end and Tap floor). The first pass of step 2 copies the taps to
+store P as it reads them, the front end no longer writes P, and step 6 writes h' to store B
+alone. The change had the same review. A reviewer with no part in it got the requirements, the
+specification, the interface and the RTL, and worked cases through them, looking first at store
+P (the copy against the q reads of step 0 and the rebuild of step 10, every channel's region,
+CIRs that are short, long, late, drained or of another frame, resets and PN changes), the
+floor on the copy at FLOOR 0, 7 and 15 and written mid-frame, the alignment of the copy's
+requests with the read data in both lanes, and the transform engine's clock gate. The
+reviewer's own top-bench cases (channel 5 in PN595, a PN945, PN420, PN420 sequence and FLOOR 15)
+matched the model on the RTL, and three planted faults of the copy failed the transform
+engine's bench. The reviewer reported the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 6 30 34
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The copy's floor test took its signs from the read data's bits 17 and 35, which then
+       drove 43 and 44 loads after placement, over the 32 that the requirements allow.
+     - high
+     - The test takes the signs from four flops of their own beside the read data.
+     - ``make fanout`` in CI: no flop above 29 loads (record r28).
+   * - G2
+     - The interface gave 0x0000_0203 to 2.3, while the specification and the integration
+       notes still gave it to the first metal fix of 2.2, and ``eco/trial`` sets it. The trial's
+       patch no longer applies to 2.3.
+     - medium
+     - A fix takes a minor revision that no release has used (specification, Minor revision).
+       The trial stays in the tree for 2.2's layout, and the README names the commit at which
+       it runs.
+     - The register bench reads 0x0000_0203; the trial's run on 2.2 (record r26).
+   * - G3
+     - The smoke bench, which compares every store at every step with the model, no longer
+       built, so the new content of P after step 2 was compared by no run of the top level.
+     - medium
+     - The bench is mended, and ``make checks`` runs it on ``pn945``.
+     - ``make checks`` (smoke), which fails on 2.2's RTL at ``step3_start P``.
+   * - G4
+     - The model's bank check still checked step 6's copy to P and not step 2's.
+     - low
+     - The check covers the copy in the read order of step 2's first pass, in every PN mode
+       and channel.
+     - ``model/check_banks.py``: 0 colliding cycles.
+   * - G5
+     - The model takes a CIR up to about four cycles later than the RTL and the interface:
+       with PN420 taps offered from cycle 13,469 to 13,472 the RTL counts a late CIR and the
+       model does not, so the model's P, H and error counts differ for such frames. 2.2 had the
+       same fault.
+     - low
+     - None in this release, which mends the padding alone. The RTL follows the interface;
+       the specification and the README list the model's edge as open.
+     - None: ``framing_cir`` offers its late CIR at cycle 14,000, clear of the edge.
+   * - G6
+     - Comments in ``fde_frontend`` and ``fde_padding`` and a paragraph of the specification
+       (Verification) still described the copy of h' and the front end's floor.
+     - low
+     - Reworded.
+     - None needed.

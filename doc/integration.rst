@@ -138,8 +138,8 @@ scan_en      1     0.71            0.79            1.5
 scan_in      16    0.70 - 0.89     0.78 - 0.96     1.5
 ===========  ====  ==============  ==============  =====
 
-The clocks drive the root buffers of their trees, which the tree builder places a few microns
-from the pins. In 2.0 timing repair left the first buffer of some inputs up to 110 um inside
+The clocks drive the root buffers of their trees, which the clock tree stage places in the row
+at each pin. In 2.0 timing repair left the first buffer of some inputs up to 110 um inside
 the edge, and ``fr_seq`` took 25.46 fF at SS. In 1.1 the largest input was 4.63 fF
 (``cir_q``).
 

@@ -14,7 +14,9 @@ from its own CIR, the padding that the channel's next frame subtracts.
 
 The level is flat and named ``fde``. Ports, registers and stream rules are in
 :doc:`interface`. The reference model in ``model/`` is bit-exact with the RTL at every stored
-vector, and this document is what both are written from.
+vector, and this document is what both are written from. The one known exception is a CIR whose
+taps end in the last four cycles of its window, which the model still takes and the RTL counts
+as late (design review, G5).
 
 Number formats
 ==============
@@ -1074,9 +1076,11 @@ global placement (``port_in_*`` and ``port_out_*``). ``htrans[0]``, which the sl
 drives nothing and gets no buffer. The nets between the pins and these buffers are
 ``dont_touch``, and the buffers are fixed and ``dont_touch``, so repair may buffer the logic
 behind them but can neither move, bypass, resize nor clone them. ``clk`` and ``hclk`` drive the
-root buffers of their trees (``BUFx24_ASAP7_75t_SL``, 2.35 fF at SS and 2.84 fF at FF), which
-the tree builder places near the pin but not at it: 11.9 um from the ``hclk`` pin in 2.0. The
-clocks' bound leaves room for about 13 um of wire at FF.
+root buffers of their trees (``BUFx24_ASAP7_75t_SL``, 2.35 fF at SS and 2.84 fF at FF). The
+tree builder places a root among its loads, 11.9 um from the ``hclk`` pin in 2.0 and 12.6 um in
+the first 2.3 layout (4.30 fF at SS), while the clocks' bound leaves room for about 13 um of
+wire at FF. From 2.3 the clock tree stage therefore moves each root buffer into the row at its
+pin before the tree's repair, and the detailed placement takes it to the nearest free site.
 
 In 2.0, timing repair put some inputs' first buffers up to 110 um inside the edge, and
 ``fr_seq`` reached 25.46 fF. From 2.1 the bounds at SS are:
@@ -1098,8 +1102,10 @@ REV's low byte is the minor revision. Each of its bits comes from a tie cell of 
 (``fde_tie`` in ``fde_regs``), which synthesis keeps as ``dont_touch`` and repair leaves
 alone. The eight ties stand fixed in a line in the north row band, in line with the ``hrdata``
 pins, each with a spare tie of the other value (``spare_revision_<bit>``) in the row above. A
-metal-only fix moves a bit's load from its tie to the spare beside it, so 2.2 reads 0x0000_0202
-and its first metal fix can read 0x0000_0203.
+metal-only fix moves a bit's load from its tie to the spare beside it, so that the fixed block
+reads a minor revision that no release has used. Release 2.3 reads 0x0000_0203, and a fix of
+it 0x0000_0204 or later. The trial fix of record r26 on 2.2 read 0x0000_0203 before 2.3 took
+that value, and it was never released.
 
 How a metal fix is made
 -----------------------
