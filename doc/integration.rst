@@ -7,16 +7,16 @@ between the synchronizer and the PN correlator on its west side and the deinterl
 east side, and firmware reaches it over AHB-Lite from the north. It runs on the core clock
 ``clk`` (882 ps) and the fabric clock ``hclk`` (2.5 ns), as described in :doc:`specification`
 (Clocks and resets). What the block does at its ports is specified in :doc:`interface`.
-Release 2.2 is a new layout from the RTL with the clock, latency, pins and outline of 2.1. It
-mends three faults of the function. The padding is rebuilt from the frame headers of GB
-20600-2006 on both rails, a frame that subtracted no padding rebuilds the next one from its own
-CIR, and the AHB slave answers a waiting transfer with ERROR once the core goes down after the
-transfer saw it up. The islands of spare cells, the buffer fixed at every port and the minor
-revision held in tie cells are placed as in 2.1 (Spare cells and metal-only fixes, below).
-Software tells the releases apart by the REV register, which reads 0x0000_0202 in 2.2
-(:doc:`interface`). ``make handoff`` holds its LEF pins to release 1.1's, so the receiver's top
-needs no change. Releases 1.0, 1.1, 2.0 and 2.1 rebuild at their own commits (README, Releases).
-The figures below are from the 2.2 layout (record r25) unless they name another record.
+Release 2.3 is a new layout from the RTL with the clock, latency, pins, outline and spare cells
+of 2.2. Every frame rebuilds the next frame's padding from its own CIR, so a frame whose
+decisions are wrong no longer passes its error on to the channel's later frames, and the clock
+tree stage puts each clock's root buffer at its pin. The islands of spare cells, the buffer
+fixed at every port and the minor revision held in tie cells are placed as in 2.1 (Spare cells
+and metal-only fixes, below). Software tells the releases apart by the REV register, which reads
+0x0000_0203 in 2.3 (:doc:`interface`). ``make handoff`` holds its LEF pins to release 1.1's, so
+the receiver's top needs no change. Releases 1.0 to 2.2 rebuild at their own commits (README,
+Releases). The figures below are from the 2.3 layout (record r28) unless they name another
+record.
 
 Views
 =====
@@ -100,42 +100,42 @@ metal from M1 to M9 over the whole die, so the top routes nothing across the blo
 
 Every input but the clocks drives one ``BUFx4_ASAP7_75t_L`` fixed at its pin, and every output
 is driven by one, so the pin capacitance no longer depends on where timing repair puts the
-logic. The pin capacitance of every input in the 2.2 timing models (``python3
-scripts/pin_caps.py`` on ``fde_slow.lib`` and ``fde_fast.lib``, record r25), with a bus's bits
+logic. The pin capacitance of every input in the 2.3 timing models (``python3
+scripts/pin_caps.py`` on ``fde_slow.lib`` and ``fde_fast.lib``, record r28), with a bus's bits
 as a range, and the bound that ``make handoff`` holds at both corners:
 
 ===========  ====  ==============  ==============  =====
 input        bits  SS, fF          FF, fF          bound
 ===========  ====  ==============  ==============  =====
-clk          1     2.81            3.31            4.0
-rst_n        1     0.70            0.78            1.5
-fr_valid     1     0.80            0.88            1.5
-fr_first     1     0.86            0.94            1.5
-fr_last      1     0.87            0.95            1.5
-fr_seq       4     0.83 - 0.93     0.91 - 1.00     1.5
-fr_chan      3     0.81 - 0.93     0.89 - 1.01     1.5
-fr_pn        2     0.80 - 0.96     0.87 - 1.03     1.5
+clk          1     2.62            3.12            4.0
+rst_n        1     0.71            0.79            1.5
+fr_valid     1     0.79            0.87            1.5
+fr_first     1     0.87            0.95            1.5
+fr_last      1     0.90            0.98            1.5
+fr_seq       4     0.84 - 0.93     0.92 - 1.01     1.5
+fr_chan      3     0.87 - 0.90     0.94 - 0.97     1.5
+fr_pn        2     0.78 - 0.91     0.85 - 0.98     1.5
 fr_i0        12    0.68 - 0.75     0.76 - 0.83     1.5
 fr_q0        12    0.68 - 0.71     0.76 - 0.78     1.5
-fr_i1        12    0.68 - 0.81     0.76 - 0.89     1.5
+fr_i1        12    0.68 - 0.81     0.76 - 0.88     1.5
 fr_q1        12    0.68 - 0.71     0.76 - 0.78     1.5
-cir_valid    1     0.87            0.95            1.5
+cir_valid    1     0.93            1.01            1.5
 cir_first    1     0.72            0.79            1.5
-cir_last     1     0.87            0.95            1.5
-cir_seq      4     0.89 - 0.96     0.97 - 1.04     1.5
-cir_i        12    0.70 - 0.89     0.78 - 0.97     1.5
-cir_q        12    0.86 - 0.95     0.94 - 1.03     1.5
-hclk         1     2.58            3.08            4.0
-hresetn      1     0.70            0.77            1.5
-hsel         1     0.83            0.91            1.5
-haddr        12    0.70 - 0.82     0.78 - 0.90     1.5
+cir_last     1     0.85            0.93            1.5
+cir_seq      4     0.87 - 0.90     0.94 - 0.98     1.5
+cir_i        12    0.70 - 0.90     0.78 - 0.97     1.5
+cir_q        12    0.82 - 0.92     0.90 - 0.99     1.5
+hclk         1     2.66            3.15            4.0
+hresetn      1     0.70            0.78            1.5
+hsel         1     0.78            0.86            1.5
+haddr        12    0.69 - 0.79     0.77 - 0.87     1.5
 hwrite       1     0.78            0.85            1.5
-hsize        3     0.75 - 0.80     0.83 - 0.88     1.5
-htrans       2     0.01 - 0.78     0.01 - 0.86     1.5
-hwdata       32    0.70 - 0.81     0.77 - 0.89     1.5
+hsize        3     0.75 - 0.87     0.83 - 0.94     1.5
+htrans       2     0.01 - 0.88     0.01 - 0.96     1.5
+hwdata       32    0.70 - 0.81     0.77 - 0.88     1.5
 hready       1     0.70            0.77            1.5
-scan_en      1     0.71            0.79            1.5
-scan_in      16    0.70 - 0.89     0.78 - 0.96     1.5
+scan_en      1     0.70            0.78            1.5
+scan_in      16    0.71 - 0.89     0.78 - 0.97     1.5
 ===========  ====  ==============  ==============  =====
 
 The clocks drive the root buffers of their trees, which the clock tree stage places in the row
@@ -164,19 +164,19 @@ Each clock has its own tree inside the block, from its pin to the registers. The
 below count from the mean clock arrival at the block's registers, not from the clock pin. The
 top must therefore clock the neighbours' port registers at the block's insertion delay after the
 clock pin, or the difference comes out of the budgets. The mean arrival at the registers, and
-the spread of the port registers' arrivals about it, were these in r25 (functional mode):
+the spread of the port registers' arrivals about it, were these in r28 (functional mode):
 
 =====  ======  =============  ==========  =====================
 clock  corner  mean arrival   port skew   skew limit at ports
 =====  ======  =============  ==========  =====================
-clk    SS      294 ps         11.7 ps     44.1 ps
-clk    FF      203 ps         7.8 ps      44.1 ps
-hclk   SS      55 ps          0.5 ps      125 ps
-hclk   FF      36 ps          0.6 ps      125 ps
+clk    SS      298 ps         10.2 ps     44.1 ps
+clk    FF      206 ps         11.2 ps     44.1 ps
+hclk   SS      60 ps          1.4 ps      125 ps
+hclk   FF      39 ps          1.5 ps      125 ps
 =====  ======  =============  ==========  =====================
 
 The SRAMs' clock pins, each behind its own clock gate from 2.0, arrive within the registers'
-spread (290 to 296 ps at SS in the flow's clock report of r25). The timing models carry the same
+spread (292 to 304 ps at SS against 283 to 308 ps in the flow's clock report of r28). The timing models carry the same
 insertion delays in their clock arcs.
 
 Port budgets
@@ -247,8 +247,8 @@ Scan
 There are 16 chains. Chains 0 to 14 shift on ``clk`` and chain 15 on ``hclk``, both at 10 ns,
 with ``scan_en`` high. ``scan_en`` also opens every clock gate. The project's scan shift
 simulation holds ``rst_n`` and ``hresetn`` high while shifting, and the tester should do the
-same. In the layout of record r25 the ``clk`` chains hold 1,359 to 1,362 flops each and chain
-15 holds 104, so a full load takes 1,362 shift cycles (13.6 us at 100 MHz). The 204 spare flops
+same. In the layout of record r28 the ``clk`` chains hold 1,357 to 1,361 flops each and chain
+15 holds 104, so a full load takes 1,361 shift cycles (13.6 us at 100 MHz). The 204 spare flops
 are on no chain (Spare cells and metal-only fixes). The scan ports are
 timed in shift mode only, and only the shift models have arcs for them (Views).
 
@@ -259,19 +259,19 @@ Power
 =====
 
 The sign-off's power analysis of the functional workload (six channels at their slot pitch, at
-TT) gives 63.18 mW for 2.2 (record r25), against 63.31 mW for 2.1 (record r22) and 99.35 mW
-for 1.1 (record r19):
+TT) gives 63.36 mW for 2.3 (record r28), against 63.18 mW for 2.2 (record r25), 63.31 mW for
+2.1 (record r22) and 99.35 mW for 1.1 (record r19):
 
-=============  ========  ========  ========
-class          1.1, mW   2.1, mW   2.2, mW
-=============  ========  ========  ========
-macros            51.46     34.87     34.86
-registers         27.23     13.68     13.90
-clock network      8.56      4.81      4.90
-logic             12.10      9.94      9.51
-total             99.35     63.31     63.18
-leakage            1.51      1.53      1.55
-=============  ========  ========  ========
+=============  ========  ========  ========  ========
+class          1.1, mW   2.1, mW   2.2, mW   2.3, mW
+=============  ========  ========  ========  ========
+macros            51.46     34.87     34.86     34.83
+registers         27.23     13.68     13.90     13.92
+clock network      8.56      4.81      4.90      4.60
+logic             12.10      9.94      9.51     10.01
+total             99.35     63.31     63.18     63.36
+leakage            1.51      1.53      1.55      1.55
+=============  ========  ========  ========  ========
 
 The macro figure holds the 2.5 mW for each macro that the limits assume (22.5 mW) and the rest
 from the macro's Liberty, so it is an estimate. Leakage is part of the classes above. Scan
@@ -281,45 +281,43 @@ Static IR drop
 ==============
 
 The static IR drop limit is 2.5% of the supply on each rail, with 2.5 mW taken for each SRAM
-macro. In r25 the block drops 1.33% on VDD and 1.22% on VSS, with every M9 strap held at the
-supply over its whole length. Both worst points are at clock buffers in the row bands, on VDD in
-the north band (52.5, 212.5 um) and on VSS in the south band (223.7, 16.2 um). The top must
-therefore feed the M9 straps along their length, not only at their ends, and its own grid may
-take the rest of the budget, 1.17 points on VDD and 1.28 on VSS, if the block's 2.5% is the
-chip's limit. The figures rest on the SRAM's typical-only power and are estimates.
+macro. In r28 the block drops 1.49% on VDD and 1.46% on VSS, with every M9 strap held at the
+supply over its whole length. Both worst points are at one clock buffer in the east column
+(354.6, 182.3 um). The top must therefore feed the M9 straps along their length, not only at
+their ends, and its own grid may take the rest of the budget, 1.01 points on VDD and 1.04 on
+VSS, if the block's 2.5% is the chip's limit. The figures rest on the SRAM's typical-only power and are estimates.
 
 Spare cells and metal-only fixes
 ================================
 
-Release 2.2, like 2.1, is a base for fixes in metal and vias alone, so that a fix found after
-tape-out can reuse the block's base layers. The plan and its reasons are in
-:doc:`specification`, Engineering changes. This section gives what the layout of 2.2 holds and
+Release 2.3, like 2.1 and 2.2, is a base for fixes in metal and vias alone, so that a fix found
+after tape-out can reuse the block's base layers. The plan and its reasons are in
+:doc:`specification`, Engineering changes. This section gives what the layout of 2.3 holds and
 how a fix is made.
 
 Revision
 --------
 
-REV reads 0x0000_0202 in 2.2: major revision 0x02 in its second byte, minor revision 0x02 in
+REV reads 0x0000_0203 in 2.3: major revision 0x02 in its second byte, minor revision 0x03 in
 its low byte (:doc:`interface`). Each bit of the minor byte is driven by a tie cell of its own,
 ``u_regs.rev_minor_tie[<bit>].u_tie``, and beside each one, one row above in the north row band,
 stands a spare tie of the other value, ``spare_revision_<bit>``. A fix moves a bit's load from
-its tie to that spare, so the first metal fix of 2.2 reads 0x0000_0203 and the minor byte can
+its tie to that spare, so the first metal fix of 2.3 reads 0x0000_0204 and the minor byte can
 take any value without new base layers. The major byte stays an RTL constant.
 
 Inventory
 ---------
 
-``python3 scripts/spare_report.py build/flow/eco/fde_final.def`` on the 2.2 layout (record r25,
-the same layout as the release):
+``python3 scripts/spare_report.py build/flow/eco/fde_final.def`` on the 2.3 layout (record r28):
 
 =========================================  ==========================================
 spare islands                              204 on a 15 um pitch: 94 in the two row
                                            bands, 110 in 10 columns between the macros
 spare cells                                3,884: 3,876 in islands, 8 beside the
                                            revision ties
-spare area                                 372.1 um2, 2.22% of 16,735 um2 of standard
+spare area                                 372.1 um2, 2.25% of 16,538 um2 of standard
                                            cells
-greatest distance from a standard cell to  21.4, 27.5, 35.1 and 42.7 um (Manhattan) to
+greatest distance from a standard cell to  21.4, 27.6, 35.0 and 42.6 um (Manhattan) to
 its 1st to 4th nearest island              the 1st to 4th, the same for every kind
 port buffers                               246 ``BUFx4_ASAP7_75t_L`` (``port_in_*``,
                                            ``port_out_*``), each within 3.2 um of its pin
@@ -357,7 +355,8 @@ How a metal-only fix is made
 A fix is written twice: as a patch of ``rtl/``, which is synthesized as the reference that the
 layout's netlist must equal, and as a change file of gates of the spare kinds and pins that
 move, which the ECO stage lays onto the routed layout. ``eco/trial`` holds the example of record
-r26 (REV to 0x0000_0203 and FLOOR's reset value to 7):
+r26, a fix of 2.2's layout that runs at 2.2's commit (REV to 0x0000_0203 and FLOOR's reset
+value to 7):
 
 - ``eco/NAME/rtl.patch``, applied with ``patch -p1`` to a copy of ``rtl/``;
 - ``eco/NAME/change.tcl``, with the commands ``reach UM`` (the farthest that a spare may lie from

@@ -628,8 +628,8 @@ mean place of its sinks. The tree builder then moves a gate to the root of its o
 balances the gated branches with the rest, and repair sizes the macro gates for their pins
 (``ICGx8DC``). In the 2.0 layout (record r20) the ``clk`` tree reaches the registers in 290 ps on
 average at SS (199 ps at FF) with 23 ps of skew, and the SRAM clock pins within 8 ps of the
-registers' mean. In 2.2 (record r25) it reaches them in 294 ps at SS (203 ps at FF) with 21 ps
-of skew, through 599 clock buffers against 540 in 2.0.
+registers' mean. In 2.3 (record r28) it reaches them in 298 ps at SS (206 ps at FF) with 26 ps
+of skew, through 583 clock buffers against 540 in 2.0.
 
 After routing, the ECO stage times the extracted design in both modes at SS and FF and repairs
 whatever is below 30 ps of setup or 10 ps of hold slack, or breaks a slew, load or fanout
@@ -641,7 +641,7 @@ and resized cells move, and only their nets are routed again.
 Size
 ====
 
-The RTL of release 2.2 synthesizes to 91,262 cells (record r25): 91,253 standard cells, 20,506
+The RTL of release 2.3 synthesizes to 91,348 cells (record r28): 91,339 standard cells, 20,477
 of them registers, and the nine macros. ``scripts/size_report.py`` splits that netlist by unit, reading
 the SS Liberty files named in ``flow/settings.tcl``, and with ``--layout`` it adds the cells
 that the layout places by name, the spare cells and the port buffers::
@@ -650,14 +650,14 @@ that the layout places by name, the spare cells and the port buffers::
 
 The netlist is flat, and only registers, macros and clock gates keep their hierarchical names
 (``u_xform.lanes[1].present.u_kernel.out_data[10]``, for example). Each gate is therefore
-counted with the unit that takes most of its loads. Only 697 gates (36 um2) have loads in more
+counted with the unit that takes most of its loads. Only 537 gates (29 um2) have loads in more
 than one unit, which bounds the error of the split. The clock gates' row holds the 15 ICGs,
 those inside the store wrappers and the equalizer lanes too, and the logic that only their
 enables read. The register copies are the flops that the
 RTL writes only as copies of another register, to cut its loads (record r07). Of each copied
 register, every flop beyond the first with the same D is counted in that row and not with its
 unit. The scan row is the area that the swap to SDFH at the start of placement adds (0.073 um2
-for each of 20,504 flops), and the swap adds no cells. The top level holds the core reset's
+for each of 20,475 flops), and the swap adds no cells. The top level holds the core reset's
 synchronizer and registers, the tie cells and the buffers that hold ``scan_out`` low until the
 chains are stitched. The revision's eight tie cells are counted with the register file. Areas are the Liberty areas, which give a macro 3,353.9 um2 against its
 LEF outline of 3,387.0 um2.
@@ -665,26 +665,26 @@ LEF outline of 3,387.0 um2.
 =========================  ======  =========  ===========  =========  ======
 unit                        cells  registers  full adders   area um2   share
 =========================  ======  =========  ===========  =========  ======
-front end                   3,299      1,113           77      537.0    3.5%
-kernel, lane 0             11,962      1,751        2,092    1,669.3   10.9%
-kernel, lane 1             11,930      1,751        2,077    1,669.0   10.9%
-equalizer, lane 0          16,881      3,892        3,130    2,522.6   16.5%
-equalizer, lane 1          16,943      3,892        3,121    2,525.8   16.6%
-slicer, lane 0                368         48           16       47.0    0.3%
-slicer, lane 1                362         48           15       46.9    0.3%
-transform control           4,512      1,335           62      730.4    4.8%
-padding rebuild            18,018      3,019        2,026    2,654.4   17.4%
-sequencer                     609        142            0       85.9    0.6%
-output                        508        201            0       85.8    0.6%
-AHB slave and bridge          796        148            0      103.5    0.7%
-register file               1,479        390            0      208.3    1.4%
-register copies             2,772      2,772            0      808.4    5.3%
-clock gates                    76          0            0        9.3    0.1%
-store request merge           716          0            0       60.0    0.4%
+front end                   3,002        986           77      484.3    3.2%
+kernel, lane 0             11,918      1,751        2,082    1,666.4   10.9%
+kernel, lane 1             11,896      1,751        2,083    1,664.4   10.9%
+equalizer, lane 0          16,949      3,892        3,115    2,527.5   16.6%
+equalizer, lane 1          16,872      3,892        3,122    2,523.1   16.5%
+slicer, lane 0                350         48           16       46.1    0.3%
+slicer, lane 1                348         48           15       46.2    0.3%
+transform control           5,112      1,432           62      785.2    5.1%
+padding rebuild            18,015      3,019        2,037    2,655.4   17.4%
+sequencer                     608        143            0       86.2    0.6%
+output                        520        201            0       85.7    0.6%
+AHB slave and bridge          738        148            0      101.7    0.7%
+register file               1,538        390            0      211.0    1.4%
+register copies             2,772      2,772            0      808.3    5.3%
+clock gates                    74          0            0        9.2    0.1%
+store request merge           605          0            0       55.1    0.4%
 top level                      22          4            0        2.4    0.0%
-scan swap (flops to SDFH)       0          .            .    1,494.7    9.8%
+scan swap (flops to SDFH)       0          .            .    1,492.6    9.8%
 =========================  ======  =========  ===========  =========  ======
-standard cells             91,253     20,506       12,616   15,260.8  100.0%
+standard cells             91,339     20,477       12,609   15,250.8  100.0%
 SRAM macros                     9          .            .   30,184.7       .
 spare cells (layout)        3,884        204            0      372.1    2.4%
 port buffers (layout)         246          0            0       25.1    0.2%
@@ -692,29 +692,29 @@ port buffers (layout)         246          0            0       25.1    0.2%
 
 The share is of the standard cells' area after the scan swap. The spare and port-buffer rows
 come from the final layout's netlist (Engineering changes), and their share is of the same
-area. One lane costs 31,227 cells and 5,285 um2 after the swap, about 35% of the standard cells.
+area. One lane costs 31,274 cells and 5,303 um2 after the swap, about 35% of the standard cells.
 That is lane 1's kernel, equalizer and slicer, its own registers in the transform control and
-its copies, and lane 0 costs 24 cells more. A build with one lane would save this, but it needs about 148,000 cycles to the
+its copies, and lane 0 costs 161 cells more. A build with one lane would save this, but it needs about 148,000 cycles to the
 first symbol (r01) and cannot meet the 96,000-cycle latency, so both lanes stay.
 
 The requirements estimated about 50,000 placed cells. That is roughly one lane without the
 register copies (53,579 synthesized cells in r01), and the two lanes that the schedule needs
 account for the rest:
 
-- Arithmetic. The kernels, the equalizers and the padding rebuild hold 75,734 cells (83% of
-  the standard cells) and 12,446 of the 12,616 full adders. Each kernel lane has six 19 x 14
+- Arithmetic. The kernels, the equalizers and the padding rebuild hold 75,650 cells (83% of
+  the standard cells) and 12,439 of the 12,609 full adders. Each kernel lane has six 19 x 14
   multipliers, each equalizer lane six 18 x 18 multipliers, the scale by the reciprocal and a
   divider that takes one quotient bit a cycle, and the padding rebuild has 32 complex
   accumulators.
 - Pipeline registers. Every unit is pipelined for 882 ps, so registers are 22% of the cells and
-  43% of the standard-cell area before the swap (5,980 of 13,766 um2). An equalizer lane alone
+  43% of the standard-cell area before the swap (5,972 of 13,758 um2). An equalizer lane alone
   holds 3,892 for its 28-cycle latency, and a third of them hold P while the divider works.
 - Register copies. Synthesis keeps every register under its own name, even one that equals
   another, so that equivalence and the scan chains see the registers of the RTL. The 2,772
   copies (800 of selects and shifts, 1,972 of arithmetic operands) therefore stay. That is more
   than the 2,351 flops that r07 added, since some registers were written as several copies
   before it. With the split multipliers that they need, r07 put the copies at 7,779 cells.
-- Scan. The swap adds 1,495 um2 but no cells.
+- Scan. The swap adds 1,493 um2 but no cells.
 - Layout. Timing repair and the clock trees add buffers and inverters, and the routed design
   of r10 has 100,484 cells without taps and fill, 10,836 more than synthesis.
 
@@ -804,10 +804,10 @@ accessed cycles. The lane gates saved the rest, 20.25 mW against about 20: the l
 are clocked in 5.5% of the cycles, their logic holds its inputs, and the clock tree below their
 gates runs as rarely. Record r20 gives the split by unit.
 
-Release 2.2 takes 63.18 mW (record r25), against 63.31 mW for 2.1 (record r22) and 62.22 mW
-for 2.0's release layout. Against 2.0 it carries the port buffers, the hold buffers that the
-post-route stage adds for +10 ps of hold (2,201 in 2.2), and a clock tree of 599 buffers
-against 540. The spare cells add only their leakage.
+Release 2.3 takes 63.36 mW (record r28), against 63.18 mW for 2.2 (record r25), 63.31 mW for
+2.1 (record r22) and 62.22 mW for 2.0's release layout. Against 2.0 it carries the port
+buffers, the hold buffers that the post-route stage adds for +10 ps of hold (2,349 cells in
+2.3), and a clock tree of 583 buffers against 540. The spare cells add only their leakage.
 
 We leave these alone, since the figures of 1.1 (record r19) promise little:
 
@@ -1086,10 +1086,10 @@ In 2.0, timing repair put some inputs' first buffers up to 110 um inside the edg
 ``fr_seq`` reached 25.46 fF. From 2.1 the bounds at SS are:
 
 =================  =========  ====================  ====================
-inputs             bound, fF  2.0 (record r21), fF  2.2 (record r25), fF
+inputs             bound, fF  2.0 (record r21), fF  2.3 (record r28), fF
 =================  =========  ====================  ====================
-``clk``, ``hclk``  4.0        2.63, 3.41            2.81, 2.58
-every other input  1.5        0.68 to 25.46         0.68 to 0.96
+``clk``, ``hclk``  4.0        2.63, 3.41            2.62, 2.66
+every other input  1.5        0.68 to 25.46         0.68 to 0.93
 =================  =========  ====================  ====================
 
 The bounds hold at both corners, and ``make handoff`` fails on any input above its bound in any
@@ -1214,8 +1214,8 @@ xform_floor_mask   fde_xform_floor.v  ifft_window_floor3  a tap cleared or kept 
 =================  =================  ==================  ==============================================
 
 The sign-off's mutant check simulates the design as it rebuilds it, without assertions. Five
-of its mutants survived in 2.0 (record r20), and the first four of them survive in 2.2 (record
-r27). None of these four changes any output port in any cycle:
+of its mutants survived in 2.0 (record r20), and the first four of them survive in 2.3 (record
+r28). None of these four changes any output port in any cycle:
 
 - The output gate's test enable inverted. In functional mode the output unit is then clocked
   in every cycle, and with ``scan_en`` high it follows its request. The request covers the unit
@@ -1257,7 +1257,7 @@ as the design without it (record r16).
 The sign-off's ``equiv`` check proves the routed netlist equal to the synthesized one at every
 compare point. Its ``rtl`` check, which compares the routed netlist with the RTL, leaves about
 1,700 points undecided (1,712 of 60,480 in records r20 and r21, 1,727 of 62,073 in records r25
-and r27) and rests them on its 64 random runs of 20,000 cycles. In r20 three were rail bits of
+and r27, 1,735 of 61,986 in record r28) and rests them on its 64 random runs of 20,000 cycles. In r20 three were rail bits of
 ``u_padding``, and the rest were the multiplier
 pipeline registers of both lanes: the kernel's ``product_high``, ``product_low`` and
 ``accumulator`` bits (604) and the equalizer's ``multiply_*`` digits and products and
