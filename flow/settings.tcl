@@ -139,7 +139,9 @@ set scan_out_gate AND2x2_ASAP7_75t_L
 set scan_async_inputs {rst_n}
 
 # placement
-set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFHQN* DFFLQN*}
+# The kit's AO211x2 draws a gate 5 nm from its own active, which breaks GATE.ACTIVE.S.4 of the
+# kit's deck wherever it is placed, so repair may not use it.
+set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFHQN* DFFLQN* AO211x2_ASAP7_75t_*}
 set place_density 0.60
 
 # clock tree
