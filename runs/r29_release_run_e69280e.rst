@@ -1,20 +1,21 @@
-=================
-r29: release 2.3
-=================
+=================================================
+r29: a release run of e69280e, and the whole deck
+=================================================
 
-Release 2.3 is commit e69280e: the padding rebuilt from every frame's own CIR and the clock
-roots placed at their pins (record r28), with 2.2's clock, latency, outline, pins and spare
-cells, and REV 0x0000_0203. It was signed off in a clean clone with an empty build folder::
+Commit e69280e held the mend of record r28 with its documents, and was signed off as a
+release candidate in a clean clone with an empty build folder::
 
     git clone ... rel23 && cd rel23 && ln -s EMPTY_FOLDER build
     make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release
 
 The clone rebuilt synthesis, floorplan, spares, placement, clock tree, routing, the post-route
 stage, the GDS and the views, ran the whole sign-off, every project script and ``make
-handoff``, in 47 minutes, beside the whole DRC deck on the working tree's layout. Its synthesis,
-final DEF, routed netlist and SPEF are byte for byte those of the working tree's build of
-record r28, its GDS differs only in time stamps (KLayout's layout comparison finds the two
-equal), and its six views are the committed ones.
+handoff``, in 47 minutes, beside the kit's whole DRC deck on the working tree's layout. Its
+synthesis, final DEF, routed netlist and SPEF are byte for byte those of the working tree's
+build of record r28, its GDS differs only in time stamps (KLayout's layout comparison finds the
+two equal), and its six views are the committed ones. The whole deck then found one marker of a
+rule beyond the stock blocks' (below), so this layout was not released; record r30 has the
+layout that was.
 
 .. image:: img/fde_r28_final.png
    :width: 480
@@ -71,8 +72,26 @@ placed cells               111,339
 static IR drop             1.49%
 =========================  ==================
 
+The kit's whole DRC deck
+========================
+
+``make drc`` ran the kit's deck over the whole layout in 400 windows of 15 um, four at a time,
+in 78 minutes beside the release run. It gave 281,858 markers in 17 rules: the 16 rules of 2.2's
+280,181 markers (record r27) and one more, ``GATE.ACTIVE.S.4`` (gate to active spacing, 9 nm),
+with one marker::
+
+    GATE.ACTIVE.S.4 154.9630 15.5520 154.9680 15.6330
+
+The marker lies inside ``remap6866``, the layout's one ``AO211x2_ASAP7_75t_L``, which timing
+repair placed in the placement stage. The kit's own layout of AO211x2 draws a gate 5 nm from
+its own active in every threshold (L, R, SL, SRAM), so the marker comes with the cell wherever
+it stands; moving its neighbour one site away left it where it was. Of the kit's cells that
+the flow may use, no other has a gate closer than 9 nm to an active. The sign-off's DRC draws
+175 of the die's 874 windows and did not draw this one. The flow now keeps repair from using
+AO211x2 (``flow/settings.tcl``), and record r30 has the layout without it.
+
 Not run
 =======
 
-The trial metal-only fix was not run on 2.3, since it is a fix of 2.2's layout; it runs at
-commit 6ef5ab8 (README).
+The trial metal-only fix was not run, since it is a fix of 2.2's layout; it runs at commit
+6ef5ab8 (README).
