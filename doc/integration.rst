@@ -15,7 +15,7 @@ fixed at every port and the minor revision held in tie cells are placed as in 2.
 and metal-only fixes, below). Software tells the releases apart by the REV register, which reads
 0x0000_0203 in 2.3 (:doc:`interface`). ``make handoff`` holds its LEF pins to release 1.1's, so
 the receiver's top needs no change. Releases 1.0 to 2.2 rebuild at their own commits (README,
-Releases). The figures below are from the 2.3 layout (record r28) unless they name another
+Releases). The figures below are from the 2.3 layout (record r30) unless they name another
 record.
 
 Views
@@ -101,41 +101,41 @@ metal from M1 to M9 over the whole die, so the top routes nothing across the blo
 Every input but the clocks drives one ``BUFx4_ASAP7_75t_L`` fixed at its pin, and every output
 is driven by one, so the pin capacitance no longer depends on where timing repair puts the
 logic. The pin capacitance of every input in the 2.3 timing models (``python3
-scripts/pin_caps.py`` on ``fde_slow.lib`` and ``fde_fast.lib``, record r28), with a bus's bits
+scripts/pin_caps.py`` on ``fde_slow.lib`` and ``fde_fast.lib``, record r30), with a bus's bits
 as a range, and the bound that ``make handoff`` holds at both corners:
 
 ===========  ====  ==============  ==============  =====
 input        bits  SS, fF          FF, fF          bound
 ===========  ====  ==============  ==============  =====
 clk          1     2.62            3.12            4.0
-rst_n        1     0.71            0.79            1.5
-fr_valid     1     0.79            0.87            1.5
+rst_n        1     0.70            0.78            1.5
+fr_valid     1     0.81            0.88            1.5
 fr_first     1     0.87            0.95            1.5
-fr_last      1     0.90            0.98            1.5
-fr_seq       4     0.84 - 0.93     0.92 - 1.01     1.5
-fr_chan      3     0.87 - 0.90     0.94 - 0.97     1.5
-fr_pn        2     0.78 - 0.91     0.85 - 0.98     1.5
+fr_last      1     0.90            0.97            1.5
+fr_seq       4     0.81 - 0.89     0.88 - 0.97     1.5
+fr_chan      3     0.89 - 0.92     0.97 - 1.00     1.5
+fr_pn        2     0.87 - 0.89     0.95 - 0.96     1.5
 fr_i0        12    0.68 - 0.75     0.76 - 0.83     1.5
 fr_q0        12    0.68 - 0.71     0.76 - 0.78     1.5
 fr_i1        12    0.68 - 0.81     0.76 - 0.88     1.5
 fr_q1        12    0.68 - 0.71     0.76 - 0.78     1.5
-cir_valid    1     0.93            1.01            1.5
+cir_valid    1     0.89            0.97            1.5
 cir_first    1     0.72            0.79            1.5
-cir_last     1     0.85            0.93            1.5
-cir_seq      4     0.87 - 0.90     0.94 - 0.98     1.5
-cir_i        12    0.70 - 0.90     0.78 - 0.97     1.5
-cir_q        12    0.82 - 0.92     0.90 - 0.99     1.5
+cir_last     1     0.86            0.94            1.5
+cir_seq      4     0.82 - 0.91     0.90 - 0.99     1.5
+cir_i        12    0.70 - 0.89     0.78 - 0.97     1.5
+cir_q        12    0.84 - 0.95     0.92 - 1.03     1.5
 hclk         1     2.66            3.15            4.0
 hresetn      1     0.70            0.78            1.5
 hsel         1     0.78            0.86            1.5
 haddr        12    0.69 - 0.79     0.77 - 0.87     1.5
-hwrite       1     0.78            0.85            1.5
+hwrite       1     0.77            0.85            1.5
 hsize        3     0.75 - 0.87     0.83 - 0.94     1.5
-htrans       2     0.01 - 0.88     0.01 - 0.96     1.5
-hwdata       32    0.70 - 0.81     0.77 - 0.88     1.5
-hready       1     0.70            0.77            1.5
+htrans       2     0.01 - 0.86     0.01 - 0.94     1.5
+hwdata       32    0.69 - 0.83     0.77 - 0.90     1.5
+hready       1     0.69            0.77            1.5
 scan_en      1     0.70            0.78            1.5
-scan_in      16    0.71 - 0.89     0.78 - 0.97     1.5
+scan_in      16    0.70 - 0.89     0.78 - 0.97     1.5
 ===========  ====  ==============  ==============  =====
 
 The clocks drive the root buffers of their trees, which the clock tree stage places in the row
@@ -164,19 +164,19 @@ Each clock has its own tree inside the block, from its pin to the registers. The
 below count from the mean clock arrival at the block's registers, not from the clock pin. The
 top must therefore clock the neighbours' port registers at the block's insertion delay after the
 clock pin, or the difference comes out of the budgets. The mean arrival at the registers, and
-the spread of the port registers' arrivals about it, were these in r28 (functional mode):
+the spread of the port registers' arrivals about it, were these in r30 (functional mode):
 
 =====  ======  =============  ==========  =====================
 clock  corner  mean arrival   port skew   skew limit at ports
 =====  ======  =============  ==========  =====================
-clk    SS      298 ps         10.2 ps     44.1 ps
-clk    FF      206 ps         11.2 ps     44.1 ps
+clk    SS      291 ps         8.6 ps      44.1 ps
+clk    FF      201 ps         6.5 ps      44.1 ps
 hclk   SS      60 ps          1.4 ps      125 ps
 hclk   FF      39 ps          1.5 ps      125 ps
 =====  ======  =============  ==========  =====================
 
 The SRAMs' clock pins, each behind its own clock gate from 2.0, arrive within the registers'
-spread (292 to 304 ps at SS against 283 to 308 ps in the flow's clock report of r28). The timing models carry the same
+spread (288 to 295 ps at SS against 278 to 301 ps in the flow's clock report of r30). The timing models carry the same
 insertion delays in their clock arcs.
 
 Port budgets
@@ -247,7 +247,7 @@ Scan
 There are 16 chains. Chains 0 to 14 shift on ``clk`` and chain 15 on ``hclk``, both at 10 ns,
 with ``scan_en`` high. ``scan_en`` also opens every clock gate. The project's scan shift
 simulation holds ``rst_n`` and ``hresetn`` high while shifting, and the tester should do the
-same. In the layout of record r28 the ``clk`` chains hold 1,357 to 1,361 flops each and chain
+same. In the layout of record r30 the ``clk`` chains hold 1,357 to 1,361 flops each and chain
 15 holds 104, so a full load takes 1,361 shift cycles (13.6 us at 100 MHz). The 204 spare flops
 are on no chain (Spare cells and metal-only fixes). The scan ports are
 timed in shift mode only, and only the shift models have arcs for them (Views).
@@ -259,18 +259,18 @@ Power
 =====
 
 The sign-off's power analysis of the functional workload (six channels at their slot pitch, at
-TT) gives 63.36 mW for 2.3 (record r28), against 63.18 mW for 2.2 (record r25), 63.31 mW for
+TT) gives 63.16 mW for 2.3 (record r30), against 63.18 mW for 2.2 (record r25), 63.31 mW for
 2.1 (record r22) and 99.35 mW for 1.1 (record r19):
 
 =============  ========  ========  ========  ========
 class          1.1, mW   2.1, mW   2.2, mW   2.3, mW
 =============  ========  ========  ========  ========
-macros            51.46     34.87     34.86     34.83
-registers         27.23     13.68     13.90     13.92
-clock network      8.56      4.81      4.90      4.60
-logic             12.10      9.94      9.51     10.01
-total             99.35     63.31     63.18     63.36
-leakage            1.51      1.53      1.55      1.55
+macros            51.46     34.87     34.86     34.82
+registers         27.23     13.68     13.90     13.90
+clock network      8.56      4.81      4.90      4.54
+logic             12.10      9.94      9.51      9.90
+total             99.35     63.31     63.18     63.16
+leakage            1.51      1.53      1.55      1.54
 =============  ========  ========  ========  ========
 
 The macro figure holds the 2.5 mW for each macro that the limits assume (22.5 mW) and the rest
@@ -281,11 +281,11 @@ Static IR drop
 ==============
 
 The static IR drop limit is 2.5% of the supply on each rail, with 2.5 mW taken for each SRAM
-macro. In r28 the block drops 1.49% on VDD and 1.46% on VSS, with every M9 strap held at the
-supply over its whole length. Both worst points are at one clock buffer in the east column
-(354.6, 182.3 um). The top must therefore feed the M9 straps along their length, not only at
-their ends, and its own grid may take the rest of the budget, 1.01 points on VDD and 1.04 on
-VSS, if the block's 2.5% is the chip's limit. The figures rest on the SRAM's typical-only power and are estimates.
+macro. In r30 the block drops 1.49% on VDD and 1.50% on VSS, with every M9 strap held at the
+supply over its whole length. Both worst points are at clock buffers in the east column, (354.6,
+182.3 um) on VDD and (361.8, 181.4 um) on VSS. The top must therefore feed the M9 straps along
+their length, not only at their ends, and its own grid may take the rest of the budget, 1.01
+points on VDD and 1.00 on VSS, if the block's 2.5% is the chip's limit. The figures rest on the SRAM's typical-only power and are estimates.
 
 Spare cells and metal-only fixes
 ================================
@@ -308,16 +308,16 @@ take any value without new base layers. The major byte stays an RTL constant.
 Inventory
 ---------
 
-``python3 scripts/spare_report.py build/flow/eco/fde_final.def`` on the 2.3 layout (record r28):
+``python3 scripts/spare_report.py build/flow/eco/fde_final.def`` on the 2.3 layout (record r30):
 
 =========================================  ==========================================
 spare islands                              204 on a 15 um pitch: 94 in the two row
                                            bands, 110 in 10 columns between the macros
 spare cells                                3,884: 3,876 in islands, 8 beside the
                                            revision ties
-spare area                                 372.1 um2, 2.25% of 16,538 um2 of standard
+spare area                                 372.1 um2, 2.20% of 16,878 um2 of standard
                                            cells
-greatest distance from a standard cell to  21.4, 27.6, 35.0 and 42.6 um (Manhattan) to
+greatest distance from a standard cell to  21.4, 27.4, 35.0 and 42.6 um (Manhattan) to
 its 1st to 4th nearest island              the 1st to 4th, the same for every kind
 port buffers                               246 ``BUFx4_ASAP7_75t_L`` (``port_in_*``,
                                            ``port_out_*``), each within 3.2 um of its pin

@@ -628,8 +628,8 @@ mean place of its sinks. The tree builder then moves a gate to the root of its o
 balances the gated branches with the rest, and repair sizes the macro gates for their pins
 (``ICGx8DC``). In the 2.0 layout (record r20) the ``clk`` tree reaches the registers in 290 ps on
 average at SS (199 ps at FF) with 23 ps of skew, and the SRAM clock pins within 8 ps of the
-registers' mean. In 2.3 (record r28) it reaches them in 298 ps at SS (206 ps at FF) with 26 ps
-of skew, through 583 clock buffers against 540 in 2.0.
+registers' mean. In 2.3 (record r30) it reaches them in 291 ps at SS (201 ps at FF) with 27 ps
+of skew, through 563 clock buffers against 540 in 2.0.
 
 After routing, the ECO stage times the extracted design in both modes at SS and FF and repairs
 whatever is below 30 ps of setup or 10 ps of hold slack, or breaks a slew, load or fanout
@@ -804,10 +804,10 @@ accessed cycles. The lane gates saved the rest, 20.25 mW against about 20: the l
 are clocked in 5.5% of the cycles, their logic holds its inputs, and the clock tree below their
 gates runs as rarely. Record r20 gives the split by unit.
 
-Release 2.3 takes 63.36 mW (record r28), against 63.18 mW for 2.2 (record r25), 63.31 mW for
+Release 2.3 takes 63.16 mW (record r30), against 63.18 mW for 2.2 (record r25), 63.31 mW for
 2.1 (record r22) and 62.22 mW for 2.0's release layout. Against 2.0 it carries the port
-buffers, the hold buffers that the post-route stage adds for +10 ps of hold (2,349 cells in
-2.3), and a clock tree of 583 buffers against 540. The spare cells add only their leakage.
+buffers, the hold buffers that the post-route stage adds for +10 ps of hold (2,221 cells in
+2.3), and a clock tree of 563 buffers against 540. The spare cells add only their leakage.
 
 We leave these alone, since the figures of 1.1 (record r19) promise little:
 
@@ -1086,10 +1086,10 @@ In 2.0, timing repair put some inputs' first buffers up to 110 um inside the edg
 ``fr_seq`` reached 25.46 fF. From 2.1 the bounds at SS are:
 
 =================  =========  ====================  ====================
-inputs             bound, fF  2.0 (record r21), fF  2.3 (record r28), fF
+inputs             bound, fF  2.0 (record r21), fF  2.3 (record r30), fF
 =================  =========  ====================  ====================
 ``clk``, ``hclk``  4.0        2.63, 3.41            2.62, 2.66
-every other input  1.5        0.68 to 25.46         0.68 to 0.93
+every other input  1.5        0.68 to 25.46         0.68 to 0.95
 =================  =========  ====================  ====================
 
 The bounds hold at both corners, and ``make handoff`` fails on any input above its bound in any
@@ -1215,7 +1215,7 @@ xform_floor_mask   fde_xform_floor.v  ifft_window_floor3  a tap cleared or kept 
 
 The sign-off's mutant check simulates the design as it rebuilds it, without assertions. Five
 of its mutants survived in 2.0 (record r20), and the first four of them survive in 2.3 (record
-r28). None of these four changes any output port in any cycle:
+r30). None of these four changes any output port in any cycle:
 
 - The output gate's test enable inverted. In functional mode the output unit is then clocked
   in every cycle, and with ``scan_en`` high it follows its request. The request covers the unit
@@ -1257,7 +1257,7 @@ as the design without it (record r16).
 The sign-off's ``equiv`` check proves the routed netlist equal to the synthesized one at every
 compare point. Its ``rtl`` check, which compares the routed netlist with the RTL, leaves about
 1,700 points undecided (1,712 of 60,480 in records r20 and r21, 1,727 of 62,073 in records r25
-and r27, 1,735 of 61,986 in record r28) and rests them on its 64 random runs of 20,000 cycles. In r20 three were rail bits of
+and r27, 1,752 of 61,986 in record r30) and rests them on its 64 random runs of 20,000 cycles. In r20 three were rail bits of
 ``u_padding``, and the rest were the multiplier
 pipeline registers of both lanes: the kernel's ``product_high``, ``product_low`` and
 ``accumulator`` bits (604) and the equalizer's ``multiply_*`` digits and products and

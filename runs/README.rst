@@ -4,11 +4,12 @@ Runs
 
 One row for each run that decided something; the record named in the first column gives the
 cause, the fix and the report lines. In the placed runs (r02, r07), WNS and hold are at SS with
-ideal clocks; in r04, r10, r11, r14 and r20 to r29 they are the sign-off's worst setup slack
+ideal clocks; in r04, r10, r11, r14 and r20 to r30 they are the sign-off's worst setup slack
 (func, SS) and worst hold slack (any mode and corner) on the extracted layout; r16 is release
 1.1's ECO layout, and r23 and r26 the trial metal-only ECO on the 2.1 and 2.2 layouts.
-``signoff.csv`` holds the figures of the whole sign-off of r28, written by the sign-off
-command's ``--record``, which the release run r29 matched in every figure. Cells from r04 on exclude taps and fill.
+``signoff.csv`` holds the figures of the whole sign-off of r30, written by the sign-off
+command's ``--record``, which the release run of r30 matched. The DRC column counts the
+sign-off's violations; r29 and r30 give the kit's whole deck on their layouts. Cells from r04 on exclude taps and fill.
 
 ======  ===================  ===========  ========  ========  ========  ==========  =====  ===========
 record  stage reached        cells        WNS (ps)  TNS (ps)  hold      overflow    DRC    area (um2)
@@ -43,7 +44,9 @@ r26     metal ECO on 2.2     108,970      +37.1     0         +11.9     0       
 r27     release 2.2          108,970      +37.1     0         +11.9     0           0      47,590
 r28     2.3, first layout    108,282      +35.7     0         +12.1     0           0      47,393
 r28     2.3 sign-off         111,339      +57.1     0         +11.8     0           0      47,784
-r29     release 2.3          111,339      +57.1     0         +11.8     0           0      47,784
+r29     release e69280e      111,339      +57.1     0         +11.8     0           0      47,784
+r30     2.3 without AO211x2  110,853      +45.5     0         +12.0     0           0      47,733
+r30     release 2.3          110,853      +45.5     0         +12.0     0           0      47,733
 ======  ===================  ===========  ========  ========  ========  ==========  =====  ===========
 
 Areas include the nine macros (30,483 um2). A dot marks a figure that the stage does not give.
